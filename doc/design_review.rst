@@ -1,0 +1,191 @@
+Cygnus-SER design review
+========================
+
+The plan was reviewed before any RTL was written, by reviewers who had no
+part in it and were given only the requirements and the plan. Each finding
+below was shown with a concrete failing case. A second set of cases, found by
+reading the plan and the requirements, was added later and handled the same
+way. The table keeps the failing case, its severity, the fix, and the bench
+run (``+test=NAME``) or flow run that covers it. Bench runs are listed in the
+README with their current results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The end offset of a submessage was taken when the walker pushed its
+       frame. In M {a=1; Sub s=2 {x=5}; c=7}, field c is still in flight when
+       s is pushed, so the prefix reads 4 instead of 2. A repeated Sub with
+       two elements reads the wrong frame at its close.
+     - serious
+     - ``OPEN`` and ``CLOSE`` tokens travel in order with the data. The place
+       stage writes the end offset when it places ``OPEN`` and reads it when
+       it places ``CLOSE``.
+     - ``review`` (nested submessage with a later sibling, repeated
+       submessages), ``random``
+   * - 2
+     - A frame had no repeat position and no parent presence, and its fields
+       needed 136 bits. A repeated Sub whose elements hold a repeated field
+       loses or repeats elements.
+     - serious
+     - Frame of parent base, resume position, lowest present position,
+       repeat position and end offset, 115 of 128 bits. The key is re-read
+       from the descriptor, and the parent's presence word is reloaded on
+       return.
+     - ``review`` (repeated submessages holding repeated fields, 128 and 129
+       frames)
+   * - 3
+     - Packed varint arrays went down the byte-copy path, so packed int32
+       [1, 300, -1] came out as raw memory with prefix 0C instead of 0D, and
+       one element a cycle gives 12.5% of the stream rate.
+     - serious
+     - Byte copies only for strings, bytes and fixed-width packed arrays.
+       Varint arrays use the encoder's packed mode of eight 32-bit or four
+       64-bit lanes. A third throughput figure, ``packed_bytes_per_kcycle``.
+     - ``review`` (packed int32, sint64, enum and bool with negative values),
+       ``workload``
+   * - 4
+     - The line buffer doubled as the stream buffer. Fields z, a and b share
+       a line with a long string's pointer, and the stream refills that line
+       before z is extracted.
+     - serious
+     - Streams have a buffer of their own. A line named by a field in flight
+       is not refilled until that field has been extracted.
+     - ``review`` (fields sharing a line with a string's slot), ``stalls``
+   * - 5
+     - A zero-length string was taken as absent. A set empty string must give
+       ``0A 00``, and repeated ["a", "", "b"] must give 8 bytes, not 6.
+     - serious
+     - Presence comes from the bitmap and the count alone. Empty strings and
+       every repeated element are written. A null submessage pointer under a
+       set presence bit is ``BAD_OBJECT``.
+     - ``review``, ``random``
+   * - 6
+     - With presence known only at line compare, a submessage type with
+       fields 1 to 8 and only field 8 set spends a cycle on each absent field
+       and misses the five-cycle close.
+     - serious
+     - Every field has a presence bit, and the walker skips absent fields
+       with a priority encoder.
+     - ``review`` (sparse submessage), close assertion in the design
+   * - 7
+     - Stream reads issued only into free lines give 4 beats per 20 cycles,
+       and one-beat bursts at two lines give 25,600 bytes per 1,000 cycles.
+     - serious
+     - Stream reads are issued ahead of buffer space up to 16 outstanding,
+       throttled by ``m_axi_rready``, in bursts of up to eight beats, through
+       a stream buffer independent of ``LINE_COUNT``.
+     - ``workload`` (``string_bytes_per_kcycle``)
+   * - 8
+     - A synchronous reset never reaches registers behind a closed clock
+       gate. From a random start, the fetch unit's gate closes and
+       ``m_axi_arvalid`` keeps a random 1 after reset.
+     - serious
+     - Clock-gate enables are forced on during reset, and the minimum reset
+       lengths give every gated register two edges in reset.
+     - ``resets``, four-state simulation, gate-level runs from random starts
+   * - 9
+     - A core reset alone with AXI transactions outstanding lets the next
+       job's W beats complete an old burst, and stale R and B responses are
+       taken as the new job's.
+     - serious
+     - ``core_rst_n`` is the AXI interface's reset at both ends. A job that
+       ends on an error drains reads and write responses before its
+       completion.
+     - ``resets`` (core reset during bursts), ``errors``
+   * - 10
+     - The five-cycle close bound cannot hold under write back-pressure,
+       since the key and length wait for a full ring.
+     - moderate
+     - The bound counts only cycles in which the place stage is not held by
+       the ring.
+     - close assertion in the design, ``stalls``
+   * - 11
+     - A multi-word schema change is not atomic. A job that starts between
+       descriptor writes walks the old header over new descriptors and
+       reports success.
+     - moderate
+     - An intake-hold control bit stops intake after the current job, and an
+       idle status bit is polled.
+     - ``registers``
+   * - 12
+     - AXI write inputs 84 um from their first buffer reach about 110 ps
+       with the specified driver, and ``core_clk`` over the schema row about
+       84 ps against 60 ps.
+     - serious
+     - No pin over a macro. The AXI write pins stand west of the ring, and
+       the schema row has a gap at its centre for the south pins.
+     - CI floorplan check, ``signoff`` electrical
+   * - 13
+     - An IR budget measured from whole M7 straps leaves nothing for the
+       chip's grid.
+     - moderate
+     - The analysis feeds each rail where the chip's M8 straps cross the M7
+       pins, and the integration notes state the chip's share.
+     - ``signoff`` ir with stated sources (not yet run)
+   * - 14
+     - A close token's length inside the one-cycle write-pointer loop costs
+       about 755 ps, or 1,100 ps if the shifter used the new select in the
+       same cycle.
+     - moderate
+     - The place stage takes one bubble after each close to compute the
+       length, and the shifter's select comes from the registered pointer.
+     - placed timing at SS, close assertion
+   * - 15
+     - A parent whose only present field is a submessage must reload its
+       presence word after the child closes, about 20 cycles at the bench's
+       latency, so its key and length miss the five-cycle bound. The same
+       happens when only an upper bitmap word has a present field.
+     - serious
+     - All presence words are read on entry and the lowest present position
+       is kept, in the frame for a parent, so a close never waits for a
+       read.
+     - ``review`` (sole submessage in other lines, upper-word presence)
+   * - 16
+     - A flop frame freed by the walker's pop can be refilled from the SRAMs
+       while the close token still waits behind a full ring, so the close
+       reads the wrong end offset.
+     - serious
+     - A frame stays allocated until its close has been placed, and a push
+       or reload that needs it waits.
+     - ``stalls``, ``review`` (128 frames)
+   * - 17
+     - The reset synchronizer asserts asynchronously, so a write enable and
+       its address select can see a reset in different cycles and write a
+       table entry at a wrong address.
+     - serious
+     - Two ordinary flops follow each synchronizer and drive every
+       synchronous reset and clock-gate enable, so assertion is clocked.
+       The minimum reset lengths include them.
+     - ``resets`` (tables checked after resets)
+   * - 18
+     - A reset of either domain can release the intake hold in the middle of
+       a schema update.
+     - serious
+     - ``intake_hold`` lives in the ``cfg_clk`` domain with a reset value of
+       held, and its core copy is forced to held during and just after a
+       core reset.
+     - ``resets``, ``registers``
+   * - 19
+     - Packed bool arrays ran through the eight-lane encoder at a quarter of
+       the stream rate, and the throughput run left them out.
+     - serious
+     - Packed bool goes down the byte-copy path with each non-zero byte
+       turned into 1, and the workload includes a packed bool array.
+     - ``workload``, ``review``
+   * - 20
+     - After a configuration reset a new register access can take the
+       acknowledge of an abandoned one and report a write that never
+       happened.
+     - serious
+     - The core side abandons an access that it has not performed once it
+       sees the request low, takes address and data only when it performs
+       the access, and the minimum ``cfg_rst_n`` length covers the core
+       seeing the request low.
+     - ``resets`` (configuration reset in each cycle of a transfer)

@@ -1,0 +1,262 @@
+Cygnus-SER plan
+===============
+
+Cygnus-SER is the reverse-order message serializer of the RPC offload chip.
+It takes a job descriptor, walks the message type's schema, reads the object
+graph from memory and writes the message in protocol-buffer wire format into
+a host buffer, last byte first, so that the message ends exactly at the
+buffer end. Because fields are written last to first, the length of every
+submessage, string and packed array is known when its prefix is written, and
+nothing is ever patched. The chip has eight engines, so this block is built
+once and placed eight times.
+
+The block is one flat level, ``cygnus_ser``, in ASAP7, closed at 1.0 GHz at
+the SS corner with about 50,000 standard cells and 16 SRAM macros. Ports,
+registers, data formats and the walk order are in the interface note
+(*Cygnus-SER interface*). This note covers how the block does it.
+
+Data flow
+---------
+
+A job flows through five units in a single in-order pipeline. Every unit
+passes tokens to the next over a valid/ready link, so any unit can stall the
+ones before it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Holds
+   * - Job interface
+     - ``cygnus_job``
+     - Descriptor intake, completion, intake hold, table-access arbitration
+   * - Schema walker
+     - ``cygnus_walker``
+     - Header and descriptor tables, presence, the walk, repeat counts
+   * - Frame stack
+     - ``cygnus_frames``
+     - 128 frames, the top four in flops, the rest in two SRAMs
+   * - Fetch unit
+     - ``cygnus_fetch``
+     - AR and R channels, the line buffer, scalar extraction, stream reads
+   * - Encoder
+     - ``cygnus_encoder``
+     - Keys, varints, zigzag, fixed-width values, packed lanes
+   * - Byte shifter
+     - ``cygnus_shifter``
+     - Write pointer, overflow test, submessage marks, the 64-byte window
+   * - Staging ring
+     - ``cygnus_ring``
+     - 16 KB ring, AW, W and B channels, bursts and strobes
+   * - Register port
+     - ``cygnus_regs``
+     - ``cfg_clk`` registers and the four-phase crossing into ``core_clk``
+   * - Wrappers
+     - ``cygnus_sram_*``, ``cygnus_clock_gate``, ``cygnus_sync``,
+       ``cygnus_reset_sync``
+     - Kit macros and cells
+
+Walker tokens
+~~~~~~~~~~~~~
+
+The walker sends the fetch unit one token per step of the walk order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Token
+     - Meaning
+   * - ``SCALAR``
+     - Read a value of the kind's width at an address and encode its record
+   * - ``STREAM``
+     - Copy or encode an array or string of a given byte length at an
+       address, last line first, then place its length and key
+   * - ``READ``
+     - Read an 8-byte word for the walker (presence word, slot, pointer)
+   * - ``OPEN``
+     - A submessage starts: the place stage records the write pointer
+   * - ``CLOSE``
+     - A submessage ends: the place stage places its length and key
+   * - ``ERROR``
+     - The walk ended with the given status
+   * - ``END``
+     - The job's last token
+
+``READ`` returns its word to the walker and goes no further, unless the read
+failed, in which case the fetch unit sends ``ERROR`` in its place. ``END``
+leaves the fetch unit only after every read that the job issued has returned,
+so the drain of read beats is finished when ``END`` reaches the encoder.
+
+Presence and the close bound
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On entry to an object the walker reads every presence word from word 0 up,
+and notes the lowest present position. It keeps the highest word, which it
+walks first, and reloads a lower word when the walk reaches it. A priority
+encoder finds the next present position below the current one, so absent
+fields cost no cycle. Because the lowest present position is known, the
+close token follows the last present field at once, with no read. The frame
+keeps the parent's lowest present position, so a parent's close after a
+child's close needs no read either. This is the fix for the case where a
+parent's only present field is a submessage whose lines evict the parent's
+line.
+
+The frame stack
+~~~~~~~~~~~~~~~
+
+A frame holds the parent object base (45 bits), the parent's resume position
+(11 bits), the parent's lowest present position (11 bits), the repeat
+position within a repeated submessage field (24 bits) and the submessage's
+end offset (24 bits), which is 115 of the 128 bits of the two
+``fakeram7_128x64``.
+
+The walker pushes a frame when it enters a child and pops it when it sends
+the close. The place stage writes the end offset of the frame when it places
+the ``OPEN`` token and reads it when it places the ``CLOSE`` token. The two
+sides keep their own depth, and a frame stays allocated until its close has
+been placed, so a push or a reload never reuses a frame whose end offset is
+still needed. The walker waits when it would need such a frame. A frame is
+spilled to the SRAMs only once its end offset has been written, and the
+walker waits when every flop frame is still unwritten.
+
+Streams
+~~~~~~~
+
+Strings, bytes and packed arrays of fixed-width elements are byte copies of a
+length known at the start. Packed bool arrays are byte copies too, with each
+non-zero byte turned into 1 on the way, so they run at 32 bytes a cycle like
+the others. Streams are read last line first through a stream buffer of their
+own, separate from the line buffer, so that ``LINE_COUNT`` does not change
+stream throughput and a stream never overwrites a line that a field in
+flight still needs. Their reads are bursts of up to eight beats within an
+aligned 256-byte block, issued ahead of buffer space up to the port's 16
+outstanding reads, with ``m_axi_rready`` as the throttle. The next stream's
+reads are issued while the current one is still being placed.
+
+Each source line gives one chunk of up to 32 bytes, which the shifter places
+at any alignment, so no funnel is needed between the stream buffer and the
+shifter.
+
+Packed arrays of varint elements go through a packed mode of the encoder with
+eight 32-bit or four 64-bit lanes and a byte compaction network. A source
+line is encoded in one cycle, and placed in one cycle when its output fits
+the shifter's 32 bytes, else in two or three. The payload length is known
+only at the end, so the place stage records the write pointer at the first
+chunk and places the length and key after the last one, as it does for a
+submessage.
+
+Write pointer and shifter
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The write pointer counts the bytes placed so far. A chunk of ``n`` bytes
+goes to ``[E - wp - n, E - wp)``. The one-cycle loop is ``wp_next = wp +
+n`` with the window select taken from the low six bits of the registered
+pointer, and the overflow test compares a parallel ``remaining - n`` in the
+same cycle. A close token's length depends on the pointer itself, so the
+place stage takes one bubble after each close to compute it outside the
+loop.
+
+The shifter's 64-byte window is aligned to 64 bytes of the address space.
+Bytes 0 to 31 of the window go only to ring macros 0 and 1 and bytes 32 to
+63 only to macros 2 and 3, so there is no mux in front of the ring.
+
+Staging ring and write bursts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ring is indexed by address bits 13:6, with the lower 32-byte half of each
+64-byte row in macros 0 and 1 and the upper half in macros 2 and 3. Once
+every message byte of an aligned 256-byte block has been staged, or the job
+ends, the ring issues one write burst over the beats of that block that hold
+message bytes, with strobes set exactly on message bytes. Bursts leave from
+the highest block to the lowest.
+
+Errors
+~~~~~~
+
+Every error travels as a token in walk order. The walker's errors
+(``BAD_SCHEMA``, ``BAD_OBJECT``, ``FRAME_OVERFLOW``) are sent as ``ERROR``.
+A failed read becomes an ``ERROR`` at the place of the data that it carried.
+The place stage tests overflow on each chunk. The first error that reaches
+the place stage sets the status, stops the walker and makes every later token
+but ``END`` a no-op. The ring then finishes the bursts that it issued,
+collects every response, and reports the end of the job.
+
+Throughput and the bench's memory
+---------------------------------
+
+The bench's memory answers reads after 20 cycles and accepts up to 16
+outstanding reads and 16 outstanding writes. Its stall runs randomize the
+latency from 20 to 60 cycles and every ready. The workload run prints three
+figures, each held as a goal:
+
+- ``FIGURE scalar_fields_per_kcycle N``: fields placed per 1,000 cycles over
+  at least 1,000 consecutive present scalar fields whose lines are resident.
+  The goal is at least 950.
+- ``FIGURE string_bytes_per_kcycle N``: bytes placed per 1,000 cycles over
+  back-to-back strings, bytes fields and fixed-width packed arrays (packed
+  bool included) of at least 4 KB each. The goal is at least 30,400, which
+  is 95% of 32 bytes a cycle.
+- ``FIGURE packed_bytes_per_kcycle N``: bytes placed per 1,000 cycles over
+  packed varint arrays of at least 4 KB of output, whose int32 elements encode
+  to four bytes and 64-bit elements to eight. The goal is at least 30,400.
+
+The same run has an idle window (clock running, reset done, no job) ahead of
+the load, and prints ``FIGURE idle_start_ns``, ``FIGURE idle_end_ns``,
+``FIGURE load_start_ns`` and ``FIGURE load_end_ns``, so that the idle and
+load power come from one simulation.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - ``func``
+     - ``shift``
+     - Notes
+   * - ``core_clk``
+     - ``core_clk``
+     - 1.000 ns
+     - 10 ns
+     - The host fabric's clock
+   * - ``cfg_clk``
+     - ``cfg_clk``
+     - 10 ns
+     - 10 ns
+     - Asynchronous to ``core_clk``
+
+The modes are ``func`` and ``shift`` (``scan_en`` = 1, ``test_mode`` = 1).
+Capture runs at the functional clock and is timed by ``func``. Crossings
+between the clocks keep a bound of one ``core_clk`` period through
+``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``.
+
+Each reset goes through its own synchronizer (asynchronous assertion,
+synchronous release) built from ``DFFASRHQNx1_ASAP7_75t_R``, followed by two
+ordinary flops, so that assertion also reaches the logic on a clock edge and
+a write enable and its address select can never see it in different cycles.
+The last flop drives every synchronous reset and forces every clock gate of
+its domain open. In ``test_mode`` the synchronizer passes the reset pin
+through. Only control registers have a reset. The minimum lengths in the
+interface note cover the four flops, two edges at every gated register, and
+the other domain's two-flop synchronizer plus one cycle to drop an abandoned
+request.
+
+Clock gates
+~~~~~~~~~~~
+
+Unit-level gates, enabled by each unit's busy signal, stop almost every
+register when no job runs. Bank-level gates cover the wide registers: line
+buffer lines, window halves, top frames and write data. Every gate is an
+``ICGx1_ASAP7_75t_R`` behind ``cygnus_clock_gate``, with ``scan_en`` on its
+test enable.
+
+Size
+----
+
+``LINE_COUNT`` (2 to 6, planned 4) sets only the line buffer. The cell count
+at the first synthesis sets it within its range to come nearest 50,000
+cells. If the design is still off with the parameter set, the planned size
+here is corrected; it is never padded, and no function is cut.

@@ -1,0 +1,20 @@
+// Single-port 256x64 SRAM wrapper around the kit's fakeram_256x64 macro.
+module cygnus_sram_256x64 (
+  input          clk,
+  input          enable,          // chip enable, low when not accessed
+  input          write,
+  input  [7:0]   address,
+  input  [63:0]  write_data,
+  output [63:0]  read_data        // valid the cycle after a read
+);
+
+  fakeram_256x64 macro (
+    .clk     (clk),
+    .ce_in   (enable),
+    .we_in   (write),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule
