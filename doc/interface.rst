@@ -654,11 +654,17 @@ its domain's internal reset is asserted.
      - Schema tables, the descriptor staging register, everything in the core
        domain
 
-While ``core_rst_n`` or its internal reset is asserted, ``job_ready``,
-``cpl_valid``, ``m_axi_arvalid``, ``m_axi_awvalid``, ``m_axi_wvalid``,
-``m_axi_rready`` and ``m_axi_bready`` are low, and a table access is not
-acknowledged. While ``cfg_rst_n`` or its internal reset is asserted,
-``reg_ack`` is low. ``core_rst_n`` is also the AXI interface's reset, so the
+The internal reset of a domain is asserted from the second edge of its clock
+after the pin falls until the fourth edge after the pin rises. From the third
+edge after ``core_rst_n`` falls until the fourth edge after it rises,
+``job_ready``, ``cpl_valid``, ``m_axi_arvalid``, ``m_axi_awvalid``,
+``m_axi_wvalid``, ``m_axi_rready`` and ``m_axi_bready`` are low, and a table
+access is not acknowledged. From the third edge after ``cfg_rst_n`` falls
+until the fourth edge after it rises, ``reg_ack`` is low. A transfer in the
+first cycles after a pin falls completes as usual, because the logic behind
+the port has not yet seen the reset.
+
+``core_rst_n`` is also the AXI interface's reset, so the
 fabric must reset its side of both AXI interfaces with it: outstanding
 transactions are dropped at both ends.
 

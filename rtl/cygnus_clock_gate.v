@@ -6,7 +6,7 @@ module cygnus_clock_gate (
   output gated_clk
 );
 
-  ICGx1_ASAP7_75t_R cell (
+  ICGx1_ASAP7_75t_R gate (
     .CLK  (clk),
     .ENA  (enable),
     .SE   (test_enable),

@@ -1,0 +1,1491 @@
+`timescale 1ns/1ps
+
+module cygnus_ser_tb;
+
+  localparam int WATCHDOG_CYCLES = 2_000_000;
+  localparam int REGISTER_TIMEOUT = 5_000;  // cfg_clk cycles, longer than any job
+  localparam int OUTSTANDING_LIMIT = 16;
+  localparam int RESET_SLACK = 4;  // edges before a reset reaches the outputs
+  localparam logic [31:0] BLOCK_ID = 32'h4353_4552;
+
+  localparam logic [15:0] CONTROL = 16'h0000;
+  localparam logic [15:0] STATUS = 16'h0004;
+  localparam logic [15:0] ID = 16'h0008;
+  localparam logic [15:0] HEADER_BASE = 16'h1000;
+  localparam logic [15:0] DESCRIPTOR_BASE = 16'h4000;
+
+  localparam logic [7:0] OK = 8'd0;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  // CLOCKS AND RESETS
+  logic core_clk = 1'b0;
+  logic cfg_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic cfg_rst_n = 1'b0;
+
+  real core_period = 1.0;
+  real cfg_period = 10.0;
+  real cfg_offset = 3.7;
+  real cfg_drift = 0.0;
+  real cfg_drift_step = 0.0;
+  bit clocks_configured = 1'b0;
+
+  // PORTS
+  logic job_valid = 1'b0;
+  logic [127:0] job_data = '0;
+  logic cpl_ready = 1'b0;
+  wire job_ready;
+  wire cpl_valid;
+  wire [127:0] cpl_data;
+
+  wire m_axi_arvalid;
+  wire [47:0] m_axi_araddr;
+  wire [7:0] m_axi_arlen;
+  wire m_axi_rready;
+  wire m_axi_awvalid;
+  wire [47:0] m_axi_awaddr;
+  wire [7:0] m_axi_awlen;
+  wire m_axi_wvalid;
+  wire [255:0] m_axi_wdata;
+  wire [31:0] m_axi_wstrb;
+  wire m_axi_wlast;
+  wire m_axi_bready;
+
+  logic arready_q = 1'b0;
+  logic rvalid_q = 1'b0;
+  logic [255:0] rdata_q = '0;
+  logic [1:0] rresp_q = '0;
+  logic rlast_q = 1'b0;
+  logic awready_q = 1'b0;
+  logic wready_q = 1'b0;
+  logic bvalid_q = 1'b0;
+  logic [1:0] bresp_q = '0;
+
+  // the fabric resets with core_rst_n, so its outputs drop at once
+  wire m_axi_arready = arready_q & core_rst_n;
+  wire m_axi_rvalid = rvalid_q & core_rst_n;
+  wire m_axi_awready = awready_q & core_rst_n;
+  wire m_axi_wready = wready_q & core_rst_n;
+  wire m_axi_bvalid = bvalid_q & core_rst_n;
+
+  logic reg_req = 1'b0;
+  logic reg_we = 1'b0;
+  logic [15:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  wire reg_ack;
+  wire [31:0] reg_rdata;
+  wire [8:0] scan_out;
+
+  cygnus_ser dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .cfg_clk       (cfg_clk),
+    .cfg_rst_n     (cfg_rst_n),
+    .job_valid     (job_valid),
+    .job_ready     (job_ready),
+    .job_data      (job_data),
+    .cpl_valid     (cpl_valid),
+    .cpl_ready     (cpl_ready),
+    .cpl_data      (cpl_data),
+    .m_axi_arvalid (m_axi_arvalid),
+    .m_axi_arready (m_axi_arready),
+    .m_axi_araddr  (m_axi_araddr),
+    .m_axi_arlen   (m_axi_arlen),
+    .m_axi_rvalid  (m_axi_rvalid),
+    .m_axi_rready  (m_axi_rready),
+    .m_axi_rdata   (rdata_q),
+    .m_axi_rresp   (rresp_q),
+    .m_axi_rlast   (rlast_q),
+    .m_axi_awvalid (m_axi_awvalid),
+    .m_axi_awready (m_axi_awready),
+    .m_axi_awaddr  (m_axi_awaddr),
+    .m_axi_awlen   (m_axi_awlen),
+    .m_axi_wvalid  (m_axi_wvalid),
+    .m_axi_wready  (m_axi_wready),
+    .m_axi_wdata   (m_axi_wdata),
+    .m_axi_wstrb   (m_axi_wstrb),
+    .m_axi_wlast   (m_axi_wlast),
+    .m_axi_bvalid  (m_axi_bvalid),
+    .m_axi_bready  (m_axi_bready),
+    .m_axi_bresp   (bresp_q),
+    .reg_req       (reg_req),
+    .reg_we        (reg_we),
+    .reg_addr      (reg_addr),
+    .reg_wdata     (reg_wdata),
+    .reg_ack       (reg_ack),
+    .reg_rdata     (reg_rdata),
+    .scan_en       (1'b0),
+    .test_mode     (1'b0),
+    .scan_in       (9'd0),
+    .scan_out      (scan_out)
+  );
+
+  // RUN STATE
+  string test = "";
+  string phase = "start";
+  longint unsigned random_state = 64'h9E37_79B9_7F4A_7C15;
+  bit stall_mode = 1'b0;
+  int read_latency_low = 20;
+  int read_latency_high = 20;
+  longint cycle = 0;
+
+  bit failed = 1'b0;
+
+  function automatic void fail(string message);
+    if (!failed) $display("BENCH FAIL %s (%s, cycle %0d, %0t)", message, phase, cycle, $realtime);
+    failed = 1'b1;
+    $finish;
+  endfunction
+
+  function automatic int unsigned random_next();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return random_state[47:16];
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random_next() % (high - low + 1));
+  endfunction
+
+  // CASE FILES
+  logic [47:0] table_words [0:8191];
+  logic [303:0] memory_words [0:32767];
+  logic [255:0] job_words [0:255];
+  logic [343:0] expect_words [0:32767];
+  logic [51:0] fault_words [0:63];
+
+  int table_count;
+  int job_count;
+  int expect_count;
+  int expect_first [0:255];
+  int expect_lines [0:255];
+
+  logic [255:0] memory [longint];
+  bit read_fault [longint];
+  bit write_fault [longint];
+
+  task automatic load_case(string name);
+    string folder = {"tests/cases/", name, "/"};
+    int memory_count;
+    int fault_count;
+
+    for (int i = 0; i < 8192; i++) table_words[i] = '0;
+    for (int i = 0; i < 32768; i++) memory_words[i] = '0;
+    for (int i = 0; i < 256; i++) job_words[i] = '0;
+    for (int i = 0; i < 32768; i++) expect_words[i] = '0;
+    for (int i = 0; i < 64; i++) fault_words[i] = '0;
+    $readmemh({folder, "tables.hex"}, table_words);
+    $readmemh({folder, "memory.hex"}, memory_words);
+    $readmemh({folder, "jobs.hex"}, job_words);
+    $readmemh({folder, "expect.hex"}, expect_words);
+    $readmemh({folder, "faults.hex"}, fault_words);
+
+    // terminators
+    table_count = -1;
+    for (int i = 0; i < 8192 && table_count < 0; i++) if (&table_words[i]) table_count = i;
+    memory_count = -1;
+    for (int i = 0; i < 32768 && memory_count < 0; i++) if (&memory_words[i]) memory_count = i;
+    job_count = -1;
+    for (int i = 0; i < 256 && job_count < 0; i++) if (&job_words[i]) job_count = i;
+    expect_count = -1;
+    for (int i = 0; i < 32768 && expect_count < 0; i++) if (&expect_words[i]) expect_count = i;
+    fault_count = -1;
+    for (int i = 0; i < 64 && fault_count < 0; i++) if (&fault_words[i]) fault_count = i;
+    if (table_count < 0 || memory_count < 0 || job_count < 0 || expect_count < 0 || fault_count < 0)
+      fail({"case files of ", name, " missing or without terminator"});
+    if (job_count == 0) fail({"case ", name, " has no job"});
+
+    for (int i = 0; i < memory_count; i++) begin
+      if (memory_words[i][260:256] != 0) fail($sformatf("memory line %0d not aligned", i));
+      memory[longint'(memory_words[i][303:261])] = memory_words[i][255:0];
+    end
+    for (int i = 0; i < fault_count; i++) begin
+      case (fault_words[i][51:48])
+        4'd1: read_fault[longint'(fault_words[i][47:5])] = 1'b1;
+        4'd2: write_fault[longint'(fault_words[i][47:5])] = 1'b1;
+        default: fail($sformatf("fault %0d has kind %0d", i, fault_words[i][51:48]));
+      endcase
+    end
+
+    // expect lines per job
+    for (int k = 0; k < 256; k++) begin
+      expect_first[k] = 0;
+      expect_lines[k] = 0;
+    end
+    for (int i = expect_count - 1; i >= 0; i--) begin
+      int k = int'(expect_words[i][343:336]);
+      if (k >= job_count) fail($sformatf("expect line %0d names job %0d", i, k));
+      expect_first[k] = i;
+      expect_lines[k]++;
+    end
+    $display("case %s: %0d register writes, %0d memory lines, %0d jobs, %0d expect lines, %0d faults",
+             name, table_count, memory_count, job_count, expect_count, fault_count);
+    survey_tables();
+  endtask
+
+  function automatic logic [127:0] job_descriptor(int k);
+    return job_words[k][255:128];
+  endfunction
+
+  function automatic logic [127:0] job_completion(int k);
+    return job_words[k][127:0];
+  endfunction
+
+  function automatic logic [7:0] memory_byte(longint address);
+    longint line = address >>> 5;
+    if (!memory.exists(line)) return 8'h00;
+    return memory[line][8 * (address & 31) +: 8];
+  endfunction
+
+  // CLOCK GENERATION
+  initial begin
+    wait (clocks_configured);
+    #(core_period / 2);
+    forever begin
+      core_clk = ~core_clk;
+      #(core_period / 2);
+    end
+  end
+
+  // cfg_clk drifts within +-0.6% in some runs
+  initial begin
+    wait (clocks_configured);
+    #(cfg_offset);
+    forever begin
+      real half;
+      cfg_drift += cfg_drift_step;
+      if (cfg_drift > 0.006 || cfg_drift < -0.006) cfg_drift_step = -cfg_drift_step;
+      half = cfg_period * (1.0 + cfg_drift) / 2;
+      cfg_clk = 1'b1;
+      #(half);
+      cfg_clk = 1'b0;
+      #(half);
+    end
+  end
+
+  // CORE MONITOR AND MEMORY
+  typedef struct packed {
+    logic [47:0] address;
+    logic [7:0] length;
+    logic [63:0] due;
+  } burst_t;
+
+  typedef struct packed {
+    logic [255:0] data;
+    logic [31:0] strobe;
+    logic last;
+  } beat_t;
+
+  typedef struct packed {
+    logic [1:0] response;
+    logic [63:0] due;
+  } response_t;
+
+  burst_t read_queue [$];
+  burst_t write_queue [$];
+  beat_t beat_queue [$];
+  response_t response_queue [$];
+  int read_beat;
+  int write_beat;
+  bit write_error;
+  int reads_outstanding;
+  int writes_outstanding;
+
+  // offered by the driver, taken at acceptance
+  int offered_index = -1;
+  logic [127:0] offered_completion = '0;
+
+  bit job_active = 1'b0;
+  bit completion_seen = 1'b0;
+  int current_index = -1;
+  longint current_end;
+  longint current_size;
+  longint current_start;
+  bit current_ok;
+  logic [127:0] current_completion;
+  int accepted_count = 0;
+  int completed_count = 0;
+  int write_mid_bursts = 0;
+  int read_mid_bursts = 0;
+  int core_reset_edges = 0;
+  bit cpl_block = 1'b0;
+  bit intake_closed = 1'b0;
+
+  longint accept_cycle [0:255];
+  longint completion_cycle [0:255];
+  longint first_aw_cycle [0:255];
+  longint first_aw_address [0:255];
+  longint last_aw_cycle [0:255];
+
+  logic previous_arvalid = 1'b0;
+  logic previous_arready = 1'b0;
+  logic [55:0] previous_ar = '0;
+  logic previous_awvalid = 1'b0;
+  logic previous_awready = 1'b0;
+  logic [55:0] previous_aw = '0;
+  logic previous_wvalid = 1'b0;
+  logic previous_wready = 1'b0;
+  logic [288:0] previous_w = '0;
+  logic previous_cpl_valid = 1'b0;
+  logic previous_cpl_ready = 1'b0;
+  logic [127:0] previous_cpl = '0;
+
+  function automatic void clear_fabric();
+    read_queue.delete();
+    write_queue.delete();
+    beat_queue.delete();
+    response_queue.delete();
+    read_beat = 0;
+    write_beat = 0;
+    write_error = 1'b0;
+    reads_outstanding = 0;
+    writes_outstanding = 0;
+    previous_arvalid = 1'b0;
+    previous_awvalid = 1'b0;
+    previous_wvalid = 1'b0;
+    previous_cpl_valid = 1'b0;
+  endfunction
+
+  int blackout = 0;
+
+  function automatic bit chance(int percent);
+    return !stall_mode || (blackout == 0 && random_range(0, 99) < percent);
+  endfunction
+
+  function automatic void check_burst(string channel, logic [47:0] address, logic [7:0] length);
+    if (address[4:0] != 0) fail($sformatf("%s address %h not 32-byte aligned", channel, address));
+    if (length > 7) fail($sformatf("%s length %0d above 7 at %h", channel, length, address));
+    if (int'(address[7:5]) + int'(length) > 7)
+      fail($sformatf("%s burst at %h length %0d crosses 256 bytes", channel, address, length));
+  endfunction
+
+  function automatic void place_beat(beat_t beat);
+    burst_t burst = write_queue[0];
+    longint address = longint'(burst.address) + 32 * write_beat;
+    logic [255:0] line;
+
+    if (beat.last != (write_beat == int'(burst.length)))
+      fail($sformatf("wlast %0d on beat %0d of burst at %h length %0d", beat.last, write_beat,
+                     burst.address, burst.length));
+    if (current_ok && beat.strobe == 0) fail($sformatf("empty write beat at %h, job %0d", address, current_index));
+    for (int i = 0; i < 32; i++) begin
+      if (beat.strobe[i]) begin
+        if (address + i < current_end - current_size || address + i >= current_end)
+          fail($sformatf("job %0d writes %h outside its buffer [%h, %h)", current_index, address + i,
+                         current_end - current_size, current_end));
+        if (current_ok && address + i < current_start)
+          fail($sformatf("job %0d writes %h below its message start %h", current_index, address + i,
+                         current_start));
+      end
+    end
+
+    line = memory.exists(address >>> 5) ? memory[address >>> 5] : '0;
+    for (int i = 0; i < 32; i++) if (beat.strobe[i]) line[8 * i +: 8] = beat.data[8 * i +: 8];
+    memory[address >>> 5] = line;
+    if (write_fault.exists(address >>> 5)) write_error = 1'b1;
+
+    write_beat++;
+    if (beat.last) begin
+      response_t response;
+      response.response = write_error ? SLVERR : 2'b00;
+      response.due = 64'(cycle + (stall_mode ? random_range(1, 30) : 4));
+      response_queue.push_back(response);
+      void'(write_queue.pop_front());
+      write_beat = 0;
+      write_error = 1'b0;
+    end
+  endfunction
+
+  always @(posedge core_clk) begin
+    cycle <= cycle + 1;
+    if (cycle > WATCHDOG_CYCLES) fail("watchdog expired");
+
+    if (!core_rst_n) begin
+      if (core_reset_edges >= RESET_SLACK &&
+          (job_ready || cpl_valid || m_axi_arvalid || m_axi_awvalid || m_axi_wvalid || m_axi_rready || m_axi_bready))
+        fail($sformatf("core outputs active in reset: job_ready %b cpl_valid %b arvalid %b awvalid %b wvalid %b rready %b bready %b",
+                       job_ready, cpl_valid, m_axi_arvalid, m_axi_awvalid, m_axi_wvalid, m_axi_rready, m_axi_bready));
+      core_reset_edges++;
+      job_active = 1'b0;
+      clear_fabric();
+      arready_q <= 1'b0;
+      rvalid_q <= 1'b0;
+      awready_q <= 1'b0;
+      wready_q <= 1'b0;
+      bvalid_q <= 1'b0;
+      cpl_ready <= 1'b0;
+    end else begin
+      core_reset_edges = 0;
+      if (blackout > 0) blackout--;
+      else if (stall_mode && random_range(0, 999) == 0) blackout = random_range(20, 300);
+
+      // HANDSHAKES HELD
+      if (previous_arvalid && !previous_arready && (!m_axi_arvalid || {m_axi_araddr, m_axi_arlen} != previous_ar))
+        fail("AR dropped or changed before arready");
+      if (previous_awvalid && !previous_awready && (!m_axi_awvalid || {m_axi_awaddr, m_axi_awlen} != previous_aw))
+        fail("AW dropped or changed before awready");
+      if (previous_wvalid && !previous_wready &&
+          (!m_axi_wvalid || {m_axi_wdata, m_axi_wstrb, m_axi_wlast} != previous_w))
+        fail("W dropped or changed before wready");
+      if (previous_cpl_valid && !previous_cpl_ready && (!cpl_valid || cpl_data != previous_cpl))
+        fail("completion dropped or changed before cpl_ready");
+
+      // JOBS
+      if (job_active && job_ready) fail($sformatf("job_ready high while job %0d is active", current_index));
+      if (intake_closed && job_ready) fail("job_ready high while the intake is held");
+      if (job_valid && job_ready) begin
+        if (offered_index < 0) fail("job accepted that the bench did not offer");
+        job_active = 1'b1;
+        completion_seen = 1'b0;
+        current_index = offered_index;
+        current_completion = offered_completion;
+        current_end = longint'(job_data[47:0]);
+        current_size = longint'(job_data[118:96]);
+        current_ok = offered_completion[79:72] == OK;
+        current_start = current_end - longint'(offered_completion[71:48]);
+        first_aw_cycle[current_index] = -1;
+        accept_cycle[current_index] = cycle;
+        accepted_count++;
+      end
+
+      if (cpl_valid) begin
+        if (!job_active) fail("completion without an active job");
+        if (!completion_seen) begin
+          completion_seen = 1'b1;
+          if (reads_outstanding != 0 || read_queue.size() != 0)
+            fail($sformatf("job %0d completes with %0d reads outstanding", current_index, reads_outstanding));
+          if (writes_outstanding != 0 || beat_queue.size() != 0)
+            fail($sformatf("job %0d completes with %0d writes outstanding", current_index, writes_outstanding));
+        end
+        if (cpl_ready) begin
+          if (cpl_data !== current_completion)
+            fail($sformatf("job %0d completion expected %h got %h", current_index, current_completion, cpl_data));
+          job_active = 1'b0;
+          completion_cycle[current_index] = cycle;
+          completed_count++;
+        end
+      end
+
+      if (!job_active && (m_axi_arvalid || m_axi_awvalid || m_axi_wvalid))
+        fail($sformatf("AXI request without an active job: arvalid %b awvalid %b wvalid %b",
+                       m_axi_arvalid, m_axi_awvalid, m_axi_wvalid));
+
+      // READ ADDRESS
+      if (m_axi_arvalid && m_axi_arready) begin
+        burst_t burst;
+        check_burst("read", m_axi_araddr, m_axi_arlen);
+        if (reads_outstanding >= OUTSTANDING_LIMIT) fail($sformatf("more than %0d reads outstanding", OUTSTANDING_LIMIT));
+        reads_outstanding++;
+        burst.address = m_axi_araddr;
+        burst.length = m_axi_arlen;
+        burst.due = 64'(cycle + random_range(read_latency_low, read_latency_high));
+        if (read_queue.size() > 0 && read_queue[$].due > burst.due) burst.due = read_queue[$].due;
+        read_queue.push_back(burst);
+      end
+
+      // READ DATA
+      if (m_axi_rvalid && m_axi_rready) begin
+        if (!rlast_q) read_mid_bursts++;
+        read_beat++;
+        if (rlast_q) begin
+          void'(read_queue.pop_front());
+          read_beat = 0;
+          reads_outstanding--;
+        end
+      end
+      if (!(m_axi_rvalid && !m_axi_rready)) begin
+        if (read_queue.size() > 0 && 64'(cycle + 1) >= read_queue[0].due && chance(70)) begin
+          longint line;
+          line = (longint'(read_queue[0].address) >>> 5) + longint'(read_beat);
+          rvalid_q <= 1'b1;
+          rdata_q <= memory.exists(line) ? memory[line] : '0;
+          rresp_q <= read_fault.exists(line) ? SLVERR : 2'b00;
+          rlast_q <= read_beat == int'(read_queue[0].length);
+        end else begin
+          rvalid_q <= 1'b0;
+        end
+      end
+
+      // WRITE ADDRESS AND DATA
+      if (m_axi_awvalid && m_axi_awready) begin
+        burst_t burst;
+        check_burst("write", m_axi_awaddr, m_axi_awlen);
+        if (writes_outstanding >= OUTSTANDING_LIMIT) fail($sformatf("more than %0d writes outstanding", OUTSTANDING_LIMIT));
+        writes_outstanding++;
+        burst.address = m_axi_awaddr;
+        burst.length = m_axi_awlen;
+        burst.due = '0;
+        write_queue.push_back(burst);
+        if (current_index >= 0 && first_aw_cycle[current_index] < 0) begin
+          first_aw_cycle[current_index] = cycle;
+          first_aw_address[current_index] = longint'(m_axi_awaddr);
+        end
+        if (current_index >= 0) last_aw_cycle[current_index] = cycle;
+      end
+      if (m_axi_wvalid && m_axi_wready) begin
+        beat_t beat;
+        beat.data = m_axi_wdata;
+        beat.strobe = m_axi_wstrb;
+        beat.last = m_axi_wlast;
+        if (!m_axi_wlast) write_mid_bursts++;
+        beat_queue.push_back(beat);
+      end
+      while (beat_queue.size() > 0 && write_queue.size() > 0) place_beat(beat_queue.pop_front());
+
+      // WRITE RESPONSE
+      if (m_axi_bvalid && m_axi_bready) begin
+        void'(response_queue.pop_front());
+        writes_outstanding--;
+      end
+      if (!(m_axi_bvalid && !m_axi_bready)) begin
+        if (response_queue.size() > 0 && 64'(cycle) >= response_queue[0].due && chance(70)) begin
+          bvalid_q <= 1'b1;
+          bresp_q <= response_queue[0].response;
+        end else begin
+          bvalid_q <= 1'b0;
+        end
+      end
+
+      arready_q <= chance(75);
+      awready_q <= chance(75);
+      wready_q <= chance(75);
+      cpl_ready <= !cpl_block && chance(60);
+
+      previous_arvalid = m_axi_arvalid;
+      previous_arready = m_axi_arready;
+      previous_ar = {m_axi_araddr, m_axi_arlen};
+      previous_awvalid = m_axi_awvalid;
+      previous_awready = m_axi_awready;
+      previous_aw = {m_axi_awaddr, m_axi_awlen};
+      previous_wvalid = m_axi_wvalid;
+      previous_wready = m_axi_wready;
+      previous_w = {m_axi_wdata, m_axi_wstrb, m_axi_wlast};
+      previous_cpl_valid = cpl_valid;
+      previous_cpl_ready = cpl_ready;
+      previous_cpl = cpl_data;
+    end
+  end
+
+  // CFG MONITOR
+  int cfg_cycle = 0;
+  int cfg_reset_edges = 0;
+  logic previous_req = 1'b0;
+  logic previous_ack = 1'b0;
+  bit ack_forbidden = 1'b0;
+
+  always @(posedge cfg_clk) begin
+    cfg_cycle <= cfg_cycle + 1;
+    if (!cfg_rst_n) begin
+      if (cfg_reset_edges >= RESET_SLACK && reg_ack) fail("reg_ack high in configuration reset");
+      cfg_reset_edges++;
+      previous_req = 1'b0;
+      previous_ack = 1'b0;
+    end else begin
+      cfg_reset_edges = 0;
+      if (reg_ack && !previous_ack && !reg_req && !previous_req) fail("reg_ack rose without reg_req");
+      if (!reg_ack && previous_ack && reg_req && previous_req) fail("reg_ack fell while reg_req was high");
+      if (reg_ack && ack_forbidden) fail("table access acknowledged while it must wait");
+      previous_req = reg_req;
+      previous_ack = reg_ack;
+    end
+  end
+
+  // REGISTER MASTER
+  bit register_start_now = 1'b0;
+  bit register_completed;
+
+  // Inputs change on the falling edge, because Verilator lets a change that a process makes right
+  // after a rising edge reach the clocked logic of that same edge. Returns early with
+  // register_completed low when cfg_rst_n is seen low.
+  task automatic register_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                                 output logic [31:0] result);
+    int waited = 0;
+    register_completed = 1'b0;
+    result = '0;
+    if (!register_start_now) @(negedge cfg_clk);
+    register_start_now = 1'b0;
+    if (!cfg_rst_n) return;
+    reg_req = 1'b1;
+    reg_we = write;
+    reg_addr = address;
+    reg_wdata = data;
+
+    do begin
+      @(posedge cfg_clk);
+      if (!cfg_rst_n) return;
+      if (++waited > REGISTER_TIMEOUT) fail($sformatf("register access to %h not acknowledged", address));
+    end while (!reg_ack);
+    result = reg_rdata;
+    @(negedge cfg_clk);
+    if (!cfg_rst_n) return;
+    reg_req = 1'b0;
+
+    do begin
+      @(posedge cfg_clk);
+      if (!cfg_rst_n) return;
+      if (++waited > REGISTER_TIMEOUT) fail($sformatf("reg_ack of %h never falls", address));
+    end while (reg_ack);
+    register_completed = 1'b1;
+  endtask
+
+  task automatic register_write(input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] result;
+    register_access(1'b1, address, data, result);
+    if (!register_completed) fail($sformatf("register write %h aborted", address));
+  endtask
+
+  task automatic register_read(input logic [15:0] address, output logic [31:0] result);
+    register_access(1'b0, address, '0, result);
+    if (!register_completed) fail($sformatf("register read %h aborted", address));
+  endtask
+
+  task automatic register_expect(input logic [15:0] address, input logic [31:0] expected);
+    logic [31:0] result;
+    register_read(address, result);
+    if (result !== expected) fail($sformatf("register %h expected %h got %h", address, expected, result));
+  endtask
+
+  task automatic poll_idle(input bit expected);
+    logic [31:0] status;
+    int polls = 0;
+    do begin
+      register_read(STATUS, status);
+      polls++;
+      if (polls > 40) fail($sformatf("STATUS.idle never reads %0d (STATUS %h)", expected, status));
+    end while (status[0] != expected);
+  endtask
+
+  // SCHEMA LOAD
+  logic [31:0] written [int];
+  bit header_reached [int];
+  bit descriptor_reached [int];
+
+  function automatic void survey_tables();
+    written.delete();
+    header_reached.delete();
+    descriptor_reached.delete();
+    for (int i = 0; i < table_count; i++) written[int'(table_words[i][47:34]) << 2] = table_words[i][31:0];
+
+    for (int k = 0; k < job_count; k++) header_reached[int'(job_descriptor(k)[127:119])] = 1'b1;
+    for (int type_index = 0; type_index < 512; type_index++) begin
+      int address = int'(HEADER_BASE) + 4 * type_index;
+      if (written.exists(address) && written[address][31]) begin
+        int first = int'(written[address][10:0]);
+        int count = int'(written[address][22:11]);
+        for (int i = first; i < first + count && i < 2048; i++) begin
+          int low = int'(DESCRIPTOR_BASE) + 8 * i;
+          logic [63:0] descriptor = {written.exists(low + 4) ? written[low + 4] : 32'h0,
+                                     written.exists(low) ? written[low] : 32'h0};
+          descriptor_reached[i] = 1'b1;
+          if (descriptor[63] && descriptor[33:29] == 5'd11) header_reached[int'(descriptor[60:52])] = 1'b1;
+        end
+      end
+    end
+  endfunction
+
+  // The tables keep no reset value, so every entry that a job of the case can reach is written,
+  // with zero where the case leaves it out.
+  task automatic load_tables();
+    phase = "table clear";
+    foreach (header_reached[type_index]) begin
+      int address = int'(HEADER_BASE) + 4 * type_index;
+      if (!written.exists(address)) register_write(16'(address), '0);
+    end
+    foreach (descriptor_reached[i]) begin
+      int low = int'(DESCRIPTOR_BASE) + 8 * i;
+      if (!written.exists(low) && !written.exists(low + 4)) begin
+        register_write(16'(low), '0);
+        register_write(16'(low + 4), '0);
+      end
+    end
+
+    phase = "table load";
+    for (int i = 0; i < table_count; i++) register_write(table_words[i][47:32], table_words[i][31:0]);
+  endtask
+
+  // JOB DRIVER
+  logic [8:0] type_override = '0;
+  bit override_type = 1'b0;
+  logic [7:0] status_override = '0;
+  bit override_status = 1'b0;
+
+  // Every checked byte starts inverted, so a byte that the job leaves out is seen.
+  function automatic void poison(int k);
+    for (int i = expect_first[k]; i < expect_first[k] + expect_lines[k]; i++) begin
+      longint line = longint'(expect_words[i][335:293]);
+      logic [255:0] data = memory.exists(line) ? memory[line] : '0;
+      for (int b = 0; b < 32; b++)
+        if (expect_words[i][b]) data[8 * b +: 8] = ~expect_words[i][32 + 8 * b +: 8];
+      memory[line] = data;
+    end
+  endfunction
+
+  function automatic void check_expect(int k);
+    for (int i = expect_first[k]; i < expect_first[k] + expect_lines[k]; i++) begin
+      longint line = longint'(expect_words[i][335:293]);
+      logic [255:0] data = memory.exists(line) ? memory[line] : '0;
+      for (int b = 0; b < 32; b++)
+        if (expect_words[i][b] && data[8 * b +: 8] !== expect_words[i][32 + 8 * b +: 8])
+          fail($sformatf("job %0d byte %h expected %h got %h", k, (line << 5) + b,
+                         expect_words[i][32 + 8 * b +: 8], data[8 * b +: 8]));
+    end
+  endfunction
+
+  // raises job_valid on the next falling edge, so a call right after a reset offers in its first cycle
+  task automatic offer_job(int k);
+    logic [127:0] descriptor = job_descriptor(k);
+    logic [127:0] completion = job_completion(k);
+    if (override_type) begin
+      descriptor[127:119] = type_override;
+      completion[88:80] = type_override;
+    end
+    if (override_status) completion = {39'h0, descriptor[127:119], status_override, 24'h0, descriptor[47:0]};
+    else poison(k);
+    @(negedge core_clk);
+    offered_index = k;
+    offered_completion = completion;
+    job_valid = 1'b1;
+    job_data = descriptor;
+  endtask
+
+  task automatic await_accept();
+    do @(posedge core_clk); while (!(job_valid && job_ready && core_rst_n));
+    @(negedge core_clk);
+    job_valid = 1'b0;
+  endtask
+
+  task automatic await_completion(int k);
+    do @(posedge core_clk); while (!(cpl_valid && cpl_ready && core_rst_n));
+    if (!override_status) check_expect(k);
+  endtask
+
+  task automatic run_job(int k);
+    phase = $sformatf("job %0d", k);
+    if (stall_mode) wait_core(random_range(0, 20));
+    offer_job(k);
+    await_accept();
+    await_completion(k);
+  endtask
+
+  task automatic run_jobs(int first, int last);
+    for (int k = first; k <= last && k < job_count; k++) run_job(k);
+  endtask
+
+  function automatic int largest_job();
+    int best = 0;
+    for (int k = 0; k < job_count; k++)
+      if (job_completion(k)[79:72] == OK && job_completion(k)[71:48] > job_completion(best)[71:48]) best = k;
+    return best;
+  endfunction
+
+  // RESETS
+  task automatic wait_core(int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  task automatic wait_cfg(int cycles);
+    repeat (cycles) @(posedge cfg_clk);
+  endtask
+
+  task automatic assert_core_reset();
+    #(core_period * 0.37);
+    core_rst_n = 1'b0;
+    job_valid = 1'b0;
+  endtask
+
+  task automatic assert_cfg_reset();
+    #(cfg_period * 0.43);
+    cfg_rst_n = 1'b0;
+    reg_req = 1'b0;
+  endtask
+
+  task automatic reset_core(int cycles);
+    assert_core_reset();
+    wait_core(cycles);
+    #(core_period * 0.41);
+    core_rst_n = 1'b1;
+  endtask
+
+  // Both lengths count: 16 cfg_clk cycles and 16 core_clk cycles.
+  task automatic reset_cfg(int cycles);
+    assert_cfg_reset();
+    fork
+      wait_cfg(cycles);
+      wait_core(cycles);
+    join
+    #(cfg_period * 0.29);
+    cfg_rst_n = 1'b1;
+  endtask
+
+  task automatic reset_both(int cycles);
+    #(core_period * 0.37);
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    job_valid = 1'b0;
+    reg_req = 1'b0;
+    fork
+      wait_cfg(cycles);
+      wait_core(cycles);
+    join
+    #(core_period * 0.41);
+    core_rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+  endtask
+
+  task automatic power_on();
+    phase = "power-on reset";
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    wait_cfg(20);
+    wait_core(20);
+    #(core_period * 0.41);
+    core_rst_n = 1'b1;
+    #(cfg_period * 0.23);
+    cfg_rst_n = 1'b1;
+    wait_cfg(4);
+  endtask
+
+  // waits for a burst in mid-flight, or for the completion of a short job
+  task automatic await_mid_burst(bit write);
+    int start_count = write ? write_mid_bursts : read_mid_bursts;
+    int done_count = completed_count;
+    do @(posedge core_clk);
+    while ((write ? write_mid_bursts : read_mid_bursts) == start_count && completed_count == done_count);
+  endtask
+
+  // A job that completed before its reset is checked, and either way it is run again.
+  task automatic check_if_completed(int k, int done_count);
+    if (completed_count != done_count) check_expect(k);
+  endtask
+
+  // Core reset in mid-traffic of job k, then the job again.
+  task automatic core_reset_during(int k, bit write, int cycles, bit retry_at_once);
+    int done_count;
+    phase = $sformatf("core reset in %s bursts of job %0d", write ? "write" : "read", k);
+    offer_job(k);
+    await_accept();
+    done_count = completed_count;
+    await_mid_burst(write);
+    reset_core(cycles);
+    check_if_completed(k, done_count);
+    if (!retry_at_once) wait_core(random_range(4, 40));
+    offer_job(k);
+    phase = $sformatf("job %0d after a core reset", k);
+    await_accept();
+    await_completion(k);
+  endtask
+
+  function automatic int unused_type(int skip);
+    for (int type_index = 511; type_index >= 0; type_index--) begin
+      if (!written.exists(int'(HEADER_BASE) + 4 * type_index) && !header_reached.exists(type_index)) begin
+        if (skip == 0) return type_index;
+        skip--;
+      end
+    end
+    fail("no unused message type");
+    return 0;
+  endfunction
+
+  function automatic int unused_type_below(int skip);
+    for (int type_index = 0; type_index < 512; type_index++) begin
+      if (!written.exists(int'(HEADER_BASE) + 4 * type_index) && !header_reached.exists(type_index)) begin
+        if (skip == 0) return type_index;
+        skip--;
+      end
+    end
+    fail("no unused message type");
+    return 0;
+  endfunction
+
+  function automatic bit free_span(int first, int count);
+    for (int i = first; i < first + count; i++)
+      if (i >= 2048 || written.exists(int'(DESCRIPTOR_BASE) + 8 * i) || descriptor_reached.exists(i)) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic int unused_descriptor(int skip);
+    for (int i = 2047; i >= 0; i--) begin
+      if (!written.exists(int'(DESCRIPTOR_BASE) + 8 * i) && !descriptor_reached.exists(i)) begin
+        if (skip == 0) return i;
+        skip--;
+      end
+    end
+    fail("no unused descriptor");
+    return 0;
+  endfunction
+
+  function automatic logic [15:0] header_address(int type_index);
+    return 16'(int'(HEADER_BASE) + 4 * type_index);
+  endfunction
+
+  function automatic logic [15:0] descriptor_address(int index);
+    return 16'(int'(DESCRIPTOR_BASE) + 8 * index);
+  endfunction
+
+  task automatic test_resets();
+    int big = largest_job();
+    int scratch = unused_type(0);
+    int staged = unused_descriptor(0);
+    int start_edge;
+    int transfer_cycles;
+    int done_count;
+    logic [31:0] value;
+    logic [31:0] previous;
+    logic [31:0] ignored;
+
+    register_write(header_address(scratch), 32'h0);
+    run_jobs(0, 2);
+
+    // CORE RESET ALONE
+    core_reset_during(big, 1'b1, 40, 1'b1);
+    core_reset_during(big, 1'b0, 16, 1'b0);
+    core_reset_during((big + 1) % job_count, 1'b1, 16, 1'b1);
+
+    phase = "table access right after a core reset";
+    offer_job(big);
+    await_accept();
+    done_count = completed_count;
+    await_mid_burst(1'b1);
+    reset_core(16);
+    check_if_completed(big, done_count);
+    register_start_now = 1'b1;
+    register_write(header_address(scratch), 32'h0000_0a5a);
+    register_expect(header_address(scratch), 32'h0000_0a5a);
+    run_job(big);
+
+    // a request still high after a core reset is done again
+    for (int offset = 0; offset < 5; offset++) begin
+      phase = $sformatf("core reset %0d cfg cycles into a table write", offset);
+      value = 32'h0000_1200 + 32'(offset);
+      fork
+        register_write(header_address(scratch), value);
+        begin
+          wait_cfg(1 + offset);
+          reset_core(16);
+        end
+      join
+      register_expect(header_address(scratch), value);
+    end
+
+    phase = "table access in a long core reset";
+    fork
+      reset_core(400);
+      begin
+        wait_core(20);
+        ack_forbidden = 1'b1;
+        fork
+          register_write(header_address(scratch), 32'h0000_0bbb);
+          begin
+            wait (core_rst_n);
+            ack_forbidden = 1'b0;
+          end
+        join
+      end
+    join
+    register_expect(header_address(scratch), 32'h0000_0bbb);
+
+    phase = "STATUS in a long core reset";
+    fork
+      reset_core(400);
+      begin
+        wait_core(100);
+        register_read(STATUS, value);
+        if (value[1] !== 1'b0) fail($sformatf("STATUS.core_ready %b in core reset", value[1]));
+      end
+    join
+    wait_cfg(8);
+    register_read(STATUS, value);
+    if (value[1] !== 1'b1) fail($sformatf("STATUS.core_ready %b after core reset", value[1]));
+    register_expect(CONTROL, 32'h0);
+
+    // CFG RESET ALONE
+    phase = "cfg reset during a job";
+    offer_job(big);
+    await_accept();
+    fork
+      await_completion(big);
+      begin
+        wait_core(random_range(10, 60));
+        fork
+          register_access(1'b0, STATUS, '0, ignored);
+          begin
+            wait_cfg(1);
+            reset_cfg(30);
+            register_start_now = 1'b1;
+          end
+        join
+        register_expect(CONTROL, 32'h1);
+      end
+    join
+    register_write(CONTROL, 32'h0);
+    run_job(0);
+
+    phase = "table write length";
+    start_edge = cfg_cycle;
+    register_write(header_address(scratch), 32'h0000_2000);
+    transfer_cycles = cfg_cycle - start_edge;
+    $display("table write takes %0d cfg_clk cycles", transfer_cycles);
+    previous = 32'h0000_2000;
+    for (int offset = 0; offset <= transfer_cycles + 1; offset++) begin
+      phase = $sformatf("cfg reset %0d cycles into a table write", offset);
+      value = 32'h0000_2100 + 32'(offset);
+      fork
+        register_access(1'b1, header_address(scratch), value, ignored);
+        begin
+          @(posedge cfg_clk);
+          wait_cfg(offset);
+          reset_cfg(16);
+          register_start_now = 1'b1;
+        end
+      join
+      register_expect(CONTROL, 32'h1);
+      register_read(header_address(scratch), ignored);
+      if (ignored !== value && ignored !== previous)
+        fail($sformatf("header after a cfg reset in its write: %h, wrote %h over %h", ignored, value, previous));
+      register_write(header_address(scratch), value);
+      previous = value;
+    end
+    register_write(CONTROL, 32'h0);
+    run_job(1);
+
+    // MINIMUM LENGTHS FROM A RANDOM STATE
+    phase = "minimum core reset";
+    offer_job(big);
+    await_accept();
+    done_count = completed_count;
+    wait_core(random_range(5, 200));
+    reset_core(16);
+    check_if_completed(big, done_count);
+    run_job(big);
+
+    phase = "minimum cfg reset";
+    offer_job(big);
+    await_accept();
+    fork
+      await_completion(big);
+      begin
+        wait_core(random_range(5, 60));
+        fork
+          register_access(1'b0, ID, '0, ignored);
+          begin
+            wait_core(random_range(1, 30));
+            reset_cfg(16);
+            register_start_now = 1'b1;
+          end
+        join
+        register_expect(ID, BLOCK_ID);
+      end
+    join
+    register_write(CONTROL, 32'h0);
+
+    phase = "both resets together";
+    offer_job(big);
+    await_accept();
+    done_count = completed_count;
+    fork
+      register_access(1'b0, header_address(scratch), '0, ignored);
+      begin
+        wait_core(random_range(5, 150));
+        reset_both(16);
+      end
+    join
+    check_if_completed(big, done_count);
+    register_start_now = 1'b1;
+    offer_job(big);
+    fork
+      register_write(CONTROL, 32'h0);
+      await_accept();
+    join
+    await_completion(big);
+
+    phase = "staging register through both resets";
+    register_write(descriptor_address(staged), 32'h1357_9bdf);
+    reset_both(16);
+    register_start_now = 1'b1;
+    register_write(descriptor_address(staged) + 4, 32'h0246_8ace);
+    register_expect(descriptor_address(staged), 32'h1357_9bdf);
+    register_expect(descriptor_address(staged) + 4, 32'h0246_8ace);
+    register_write(CONTROL, 32'h0);
+
+    // schema after every reset
+    run_jobs(3, 12);
+  endtask
+
+  task automatic test_registers();
+    int scratch = unused_type(0);
+    int alias_type = unused_type(1);
+    int first = unused_descriptor(0);
+    int second = unused_descriptor(1);
+    int big = largest_job();
+    int k;
+    logic [31:0] value;
+    logic [15:0] unmapped [9] = '{16'h000c, 16'h0010, 16'h0800, 16'h0ffc, 16'h1800, 16'h2000, 16'h3ffc, 16'h8000,
+                                  16'hfffc};
+
+    // RESET VALUES
+    phase = "register reset values";
+    register_expect(ID, BLOCK_ID);
+    register_expect(CONTROL, 32'h1);
+    register_read(STATUS, value);
+    if (value[1:0] !== 2'b11) fail($sformatf("STATUS after reset %h, expected idle and core_ready", value));
+    register_expect(ID | 16'h3, BLOCK_ID);
+
+    // unmapped and read-only
+    foreach (unmapped[i]) begin
+      register_write(unmapped[i], 32'hdead_beef);
+      register_expect(unmapped[i], 32'h0);
+    end
+    register_write(ID, 32'h0);
+    register_expect(ID, BLOCK_ID);
+    register_write(STATUS, 32'h0);
+    register_expect(CONTROL, 32'h1);
+
+    // schema load and readback
+    load_tables();
+    phase = "table readback";
+    register_expect(CONTROL, 32'h0);
+    poll_idle(1'b0);
+    foreach (written[address]) if (address >= int'(HEADER_BASE)) register_expect(16'(address), written[address]);
+
+    // DESCRIPTOR STAGING
+    phase = "descriptor staging";
+    register_write(descriptor_address(first), 32'h1111_0001);
+    register_write(descriptor_address(first) + 4, 32'h2222_0002);
+    register_expect(descriptor_address(first), 32'h1111_0001);
+    register_expect(descriptor_address(first) + 4, 32'h2222_0002);
+    register_write(descriptor_address(first), 32'h3333_0003);
+    register_expect(descriptor_address(first), 32'h1111_0001);
+    register_expect(descriptor_address(first) + 4, 32'h2222_0002);
+    register_write(descriptor_address(first) + 4, 32'h4444_0004);
+    register_expect(descriptor_address(first), 32'h3333_0003);
+    register_expect(descriptor_address(first) + 4, 32'h4444_0004);
+    register_write(descriptor_address(second), 32'h8888_0008);
+    register_write(descriptor_address(second) + 4, 32'h9999_0009);
+    register_write(descriptor_address(second), 32'h5555_0005);
+    register_expect(descriptor_address(second) | 16'h2, 32'h8888_0008);
+    register_write(descriptor_address(first) + 4, 32'h6666_0006);
+    register_expect(descriptor_address(first), 32'h5555_0005);
+    register_expect(descriptor_address(first) + 7, 32'h6666_0006);
+    register_expect(descriptor_address(second), 32'h8888_0008);
+    register_expect(descriptor_address(second) + 4, 32'h9999_0009);
+    register_write(header_address(scratch) | 16'h3, 32'h7777_0007);
+    register_expect(header_address(scratch) | 16'h1, 32'h7777_0007);
+    register_write(header_address(scratch), 32'h0);
+    register_write(header_address(alias_type), 32'h0);
+
+    run_jobs(0, 3);
+
+    // TABLE ADDRESS LINES
+    // For each address bit of each table bank, two free entries that differ only in that bit get
+    // distinct values, so a stuck address bit shows in the readback.
+    phase = "table address lines";
+    begin
+      logic [31:0] pattern [int];
+      for (int bank = 0; bank < 8; bank++)
+        for (int bit_index = 0; bit_index < 8; bit_index++)
+          for (int offset = 255; offset >= 0; offset--) begin
+            int low = 256 * bank + offset;
+            int high = low | (1 << bit_index);
+            if (low != high && free_span(low, 1) && free_span(high, 1)) begin
+              pattern[low] = 32'h0;
+              pattern[high] = 32'h0;
+              break;
+            end
+          end
+      foreach (pattern[i]) begin
+        register_write(descriptor_address(i), 32'ha500_0000 | 32'(i));
+        register_write(descriptor_address(i) + 4, 32'h005a_0000 | 32'(i));
+      end
+      foreach (pattern[i]) begin
+        register_expect(descriptor_address(i), 32'ha500_0000 | 32'(i));
+        register_expect(descriptor_address(i) + 4, 32'h005a_0000 | 32'(i));
+      end
+
+      pattern.delete();
+      for (int bank = 0; bank < 2; bank++)
+        for (int bit_index = 0; bit_index < 8; bit_index++)
+          for (int offset = 255; offset >= 0; offset--) begin
+            int low = 256 * bank + offset;
+            int high = low | (1 << bit_index);
+            if (low != high && !written.exists(int'(header_address(low))) && !header_reached.exists(low) &&
+                !written.exists(int'(header_address(high))) && !header_reached.exists(high)) begin
+              pattern[low] = 32'h0;
+              pattern[high] = 32'h0;
+              break;
+            end
+          end
+      foreach (pattern[i]) register_write(header_address(i), 32'h0c30_0000 | 32'(i));
+      foreach (pattern[i]) register_expect(header_address(i), 32'h0c30_0000 | 32'(i));
+    end
+
+    // SCHEMA RELOCATION
+    // The type of a job is copied into every descriptor bank, the last copy ending at the top of
+    // the table, and run under a spare type. One past the top is BAD_SCHEMA.
+    phase = "schema relocation";
+    begin
+      int type_index = int'(job_descriptor(big)[127:119]);
+      logic [31:0] header = written[int'(header_address(type_index))];
+      int first_field = int'(header[10:0]);
+      int field_count = int'(header[22:11]);
+      int copies = 0;
+      for (int bank = 0; bank < 8; bank++) begin
+        int target = bank == 7 ? 2048 - field_count : 256 * bank + 37 + 64 * (bank % 2);
+        int spare = bank % 2 == 0 ? unused_type_below(bank / 2) : unused_type(2 + bank / 2);
+        if (free_span(target, field_count)) begin
+          for (int i = 0; i < field_count; i++) begin
+            register_write(descriptor_address(target + i), written[int'(descriptor_address(first_field + i))]);
+            register_write(descriptor_address(target + i) + 4, written[int'(descriptor_address(first_field + i)) + 4]);
+          end
+          register_write(header_address(spare), {1'b1, 8'h0, 12'(field_count), 11'(target)});
+          override_type = 1'b1;
+          type_override = 9'(spare);
+          run_job(big);
+          override_type = 1'b0;
+          copies++;
+        end
+      end
+      if (copies < 6) fail($sformatf("schema relocated only %0d times", copies));
+
+      field_count = field_count < 2 ? 2 : field_count;
+      register_write(header_address(scratch), {1'b1, 8'h0, 12'(field_count), 11'(2049 - field_count)});
+      override_type = 1'b1;
+      type_override = 9'(scratch);
+      override_status = 1'b1;
+      status_override = 8'd6;
+      run_job(big);
+      override_type = 1'b0;
+      override_status = 1'b0;
+      register_write(header_address(scratch), 32'h0);
+    end
+
+    // TABLE ACCESS DURING A JOB
+    // The access waits for the completion, and the queued job waits for the access.
+    phase = "table access during a job";
+    k = big;
+    cpl_block = 1'b1;
+    offer_job(k);
+    await_accept();
+    ack_forbidden = 1'b1;
+    fork
+      begin
+        register_read(header_address(int'(job_descriptor(k)[127:119])), value);
+        if (value !== written[int'(header_address(int'(job_descriptor(k)[127:119])))])
+          fail($sformatf("header read during a job %h", value));
+        register_write(header_address(scratch), value);
+      end
+      begin
+        do @(posedge core_clk); while (!cpl_valid);
+        wait_core(300);
+        ack_forbidden = 1'b0;
+        cpl_block = 1'b0;
+        await_completion(k);
+      end
+    join
+
+    phase = "job queued behind a table access";
+    k = (big + 1) % job_count;
+    while (job_completion(k)[79:72] != OK) k = (k + 1) % job_count;
+    cpl_block = 1'b1;
+    offer_job(big);
+    await_accept();
+    fork
+      register_write(header_address(alias_type), written[int'(header_address(int'(job_descriptor(k)[127:119])))]);
+      begin
+        do @(posedge core_clk); while (!cpl_valid);
+        wait_core(200);
+        override_type = 1'b1;
+        type_override = 9'(alias_type);
+        offer_job(k);
+        cpl_block = 1'b0;
+        do @(posedge core_clk); while (!(cpl_valid && cpl_ready));
+        check_expect(big);
+        await_accept();
+        override_type = 1'b0;
+        await_completion(k);
+      end
+    join
+
+    // INTAKE HOLD
+    phase = "intake hold";
+    register_write(CONTROL, 32'h1);
+    register_expect(CONTROL, 32'h1);
+    poll_idle(1'b1);
+    wait_core(10);
+    intake_closed = 1'b1;
+    override_type = 1'b1;
+    type_override = 9'(scratch);
+    offer_job(k);
+    register_write(header_address(scratch), 32'h0);
+    wait_core(300);
+    register_write(header_address(scratch), written[int'(header_address(int'(job_descriptor(k)[127:119])))]);
+    intake_closed = 1'b0;
+    register_write(CONTROL, 32'h0);
+    await_accept();
+    override_type = 1'b0;
+    await_completion(k);
+
+    // hold while a completion waits
+    phase = "idle with a completion waiting";
+    cpl_block = 1'b1;
+    offer_job(big);
+    await_accept();
+    register_write(CONTROL, 32'h1);
+    do @(posedge core_clk); while (!cpl_valid);
+    wait_cfg(6);
+    register_read(STATUS, value);
+    if (value[0] !== 1'b0) fail("STATUS.idle with a completion waiting");
+    cpl_block = 1'b0;
+    await_completion(big);
+    poll_idle(1'b1);
+    register_write(CONTROL, 32'h0);
+    poll_idle(1'b0);
+
+    run_jobs(4, 9);
+  endtask
+
+  // FIGURES
+  function automatic longint varint_end(longint address, output longint value);
+    value = 0;
+    for (int shift = 0; shift < 64; shift += 7) begin
+      logic [7:0] data = memory_byte(address);
+      value |= longint'(data[6:0]) << shift;
+      address++;
+      if (!data[7]) return address;
+    end
+    fail($sformatf("varint at %h too long", address));
+    return address;
+  endfunction
+
+  // records of job k whose first byte lies below the limit
+  function automatic int records_below(int k, longint limit);
+    longint finish = longint'(job_descriptor(k)[47:0]);
+    longint position = finish - longint'(job_completion(k)[71:48]);
+    int count = 0;
+    while (position < finish) begin
+      longint key;
+      longint length;
+      if (position < limit) count++;
+      position = varint_end(position, key);
+      case (key & 7)
+        0: position = varint_end(position, length);
+        1: position += 8;
+        2: begin
+          position = varint_end(position, length);
+          position += length;
+        end
+        5: position += 4;
+        default: fail($sformatf("job %0d record with wire type %0d", k, key & 7));
+      endcase
+    end
+    if (position != finish) fail($sformatf("job %0d records overrun the message", k));
+    return count;
+  endfunction
+
+  // The window runs from the first to the last AW handshake of the job. Each AW leaves a fixed
+  // pipeline delay after its block was staged, so the delay cancels. Over the window the bytes of
+  // the message below the first burst's lowest message byte are placed.
+  function automatic longint window_cycles(int k);
+    return last_aw_cycle[k] - first_aw_cycle[k];
+  endfunction
+
+  function automatic longint window_limit(int k);
+    longint start = longint'(job_descriptor(k)[47:0]) - longint'(job_completion(k)[71:48]);
+    return first_aw_address[k] > start ? first_aw_address[k] : start;
+  endfunction
+
+  function automatic longint per_kcycle(longint amount, longint cycles);
+    return cycles > 0 ? amount * 1000 / cycles : 0;
+  endfunction
+
+  task automatic test_workload();
+    longint start;
+    longint load_start;
+
+    phase = "idle window";
+    $display("FIGURE idle_start_ns %0d", longint'($realtime));
+    wait_core(2500);
+    $display("FIGURE idle_end_ns %0d", longint'($realtime));
+
+    load_tables();
+    load_start = longint'($realtime);
+    run_jobs(0, job_count - 1);
+    wait_core(1);
+    $display("FIGURE load_start_ns %0d", load_start);
+    $display("FIGURE load_end_ns %0d", longint'($realtime));
+    if (job_count != 3) fail($sformatf("workload has %0d jobs, expected scalars, streams and packed varints", job_count));
+
+    // jobs 0 to 2: scalars, streams, packed varints
+    for (int k = 0; k < 3; k++) begin
+      if (first_aw_cycle[k] < 0) fail($sformatf("workload job %0d wrote nothing", k));
+      $display("workload job %0d: %0d bytes, accepted at cycle %0d, first AW %0d, last AW %0d, completed %0d",
+               k, job_completion(k)[71:48], accept_cycle[k], first_aw_cycle[k], last_aw_cycle[k], completion_cycle[k]);
+    end
+    $display("FIGURE scalar_fields_per_kcycle %0d", per_kcycle(records_below(0, window_limit(0)), window_cycles(0)));
+    start = longint'(job_descriptor(1)[47:0]) - longint'(job_completion(1)[71:48]);
+    $display("FIGURE string_bytes_per_kcycle %0d", per_kcycle(window_limit(1) - start, window_cycles(1)));
+    start = longint'(job_descriptor(2)[47:0]) - longint'(job_completion(2)[71:48]);
+    $display("FIGURE packed_bytes_per_kcycle %0d", per_kcycle(window_limit(2) - start, window_cycles(2)));
+  endtask
+
+  // MAIN
+  initial begin
+    string case_name;
+    string text;
+    int seed = 1;
+
+    if ($value$plusargs("period_ns=%s", text)) core_period = text.atoreal();
+    if (core_period <= 0.0) fail("bad +period_ns");
+
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    void'($value$plusargs("seed=%d", seed));
+    random_state ^= longint'(seed) * 64'h2545_F491_4F6C_DD1D;
+
+    case (test)
+      "workload", "random", "review", "overflow", "errors": case_name = test;
+      "stalls": begin
+        case_name = "stalls";
+        stall_mode = 1'b1;
+        read_latency_low = 20;
+        read_latency_high = 60;
+        cfg_drift_step = 0.00003;
+        cfg_offset = 6.1;
+      end
+      "resets": begin
+        case_name = "random";
+        cfg_drift_step = -0.00002;
+        cfg_offset = 2.9;
+      end
+      "registers": begin
+        case_name = "random";
+        cfg_drift_step = 0.00001;
+        cfg_offset = 7.3;
+      end
+      default: fail({"unknown +test=", test});
+    endcase
+    clocks_configured = 1'b1;
+    load_case(case_name);
+    power_on();
+
+    case (test)
+      "workload": test_workload();
+      "resets": begin
+        load_tables();
+        test_resets();
+      end
+      "registers": test_registers();
+      default: begin
+        load_tables();
+        run_jobs(0, job_count - 1);
+      end
+    endcase
+
+    wait_core(20);
+    if (job_active || cpl_valid) fail("job left active at the end");
+    $display("jobs accepted %0d, completed %0d", accepted_count, completed_count);
+    $display("FIGURE cycles %0d", cycle);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
