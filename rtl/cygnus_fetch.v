@@ -221,7 +221,6 @@ module cygnus_fetch #(
     intake_pop = 1'b0;
     read_push = 1'b0;
     allocate = 1'b0;
-    burst_issue = 1'b0;
     stream_begin = 1'b0;
     if (issue_valid) begin
       if (halting) begin
@@ -232,13 +231,10 @@ module cygnus_fetch #(
         end else begin
           intake_pop = 1'b1;
         end
-      end else if (stream_issuing) begin
-        burst_issue = fetch_space;
-        intake_pop = fetch_space & burst_last;
       end else if (issue_op == TOKEN_STREAM) begin
-        issue_push = queue_space;
-        stream_begin = queue_space & ~issue_zero;
-        intake_pop = queue_space & issue_zero;
+        issue_push = queue_space & ~stream_issuing;
+        stream_begin = queue_space & ~stream_issuing & ~issue_zero;
+        intake_pop = queue_space & ~stream_issuing;
       end else if (issue_lookup) begin
         if (lookup_space & (hit | (victim_found & fetch_space))) begin
           issue_push = 1'b1;
@@ -251,6 +247,9 @@ module cygnus_fetch #(
         intake_pop = queue_space;
       end
     end
+
+    // A line read of a later token goes ahead of the stream's remaining bursts.
+    burst_issue = stream_issuing & ~halting & fetch_space & ~allocate;
   end
 
   wire [SLOT_BITS-1:0] issue_slot = hit ? hit_slot : victim;
@@ -260,7 +259,7 @@ module cygnus_fetch #(
       stream_issuing <= 1'b0;
     else if (stream_begin)
       stream_issuing <= 1'b1;
-    else if (intake_pop)
+    else if (halting | (burst_issue & burst_last))
       stream_issuing <= 1'b0;
   end
 
@@ -275,6 +274,7 @@ module cygnus_fetch #(
   // most once. Only the group bits below it count down, and the bits above
   // are reloaded from the stream's first byte when they wrap.
   reg  [22:0] burst_upper;    // address bits 47:25
+  reg  [22:0] first_upper;    // the same bits of the first byte
   reg  [19-BURST_BITS:0] burst_group;
   reg  [19:0] burst_left;     // groups after this one
   reg         burst_first;
@@ -284,6 +284,7 @@ module cygnus_fetch #(
   always @(posedge data_clk) begin
     if (stream_begin) begin
       burst_upper <= issue_last[47:25];
+      first_upper <= issue_addr[47:25];
       burst_group <= issue_last[24:5+BURST_BITS];
       burst_left <= issue_groups;
       burst_first <= 1'b1;
@@ -292,7 +293,7 @@ module cygnus_fetch #(
     end else if (burst_issue) begin
       burst_group <= burst_group - GROUP_STEP;
       if (burst_group == {(20 - BURST_BITS){1'b0}})
-        burst_upper <= issue_addr[47:25];
+        burst_upper <= first_upper;
       burst_left <= burst_left - 20'd1;
       burst_first <= 1'b0;
     end

@@ -113,7 +113,17 @@ module cygnus_ring (
   wire       end_ok         = finished & (end_status == 8'd0);
   wire       end_failed     = finished & (end_status != 8'd0);
   wire       block_ready    = have_beats & ~sent_all & (lower_staged | end_ok) & ~end_failed;
-  wire       burst_start    = running & block_ready & ~reading & ~address_pending & ~outstanding[4];
+
+  // Writes win the macro pair, and a read that meets a write to its pair waits one cycle.
+  wire         write_half  = beat_address[5];
+  wire         read_half   = read_index[0];
+  wire         fifo_room   = {1'b0, fifo_count} + {2'd0, read_inflight} <= {2'd0, data_take} + 3'd1;
+  wire         read_go     = reading & fifo_room & ~(beat_take & (write_half == read_half));
+  wire         read_done   = read_index == read_top;
+
+  // The next burst starts in the cycle of the last read, so the reads run back to back.
+  wire       read_free      = ~reading | (read_go & read_done);
+  wire       burst_start    = running & block_ready & read_free & ~address_pending & ~outstanding[4];
   wire [2:0] burst_low      = lower_staged ? 3'd0 : latest_index;
   wire [6:0] occupied       = block_distance + {6'd0, reading};
 
@@ -165,12 +175,6 @@ module cygnus_ring (
   end
 
   // RING MACROS
-  // Writes win the macro pair, and a read that meets a write to its pair waits one cycle.
-  wire         write_half  = beat_address[5];
-  wire         read_half   = read_index[0];
-  wire         fifo_room   = {1'b0, fifo_count} + {2'd0, read_inflight} <= {2'd0, data_take} + 3'd1;
-  wire         read_go     = reading & fifo_room & ~(beat_take & (write_half == read_half));
-  wire         read_done   = read_index == read_top;
   wire [7:0]   read_row    = {read_block, read_index[2:1]};
   wire         write_low   = beat_take & ~write_half;
   wire         write_high  = beat_take & write_half;

@@ -55,7 +55,7 @@ module cygnus_shifter (
   reg         staged_valid;
   reg         failed;
   reg         beat_pending;
-  reg  [1:0]  phase;
+  reg         phase;           // CLOSE has its end offset
 
   // CLOCK GATE
   wire gated_clk;
@@ -83,8 +83,6 @@ module cygnus_shifter (
   reg  [1:0]   fill_wait;
   reg  [23:0]  stream_count;
   reg  [23:0]  close_length;
-  reg  [31:0]  length_bytes;
-  reg  [2:0]   length_size;
   reg  [255:0] window_low;
   reg  [255:0] window_high;
   reg  [31:0]  strobe_low;
@@ -108,8 +106,7 @@ module cygnus_shifter (
   wire staged_close  = staged_live & (staged_op == OP_CLOSE);
   wire staged_stream = staged_live & (staged_op == OP_STREAM_CLOSE);
   wire close_done    = close_valid & close_ready;
-  wire length_go     = (staged_stream & (phase == 2'd0)) | (staged_close & (phase == 2'd1));
-  wire prefix_go      = (staged_stream | staged_close) & (phase == 2'd2);
+  wire prefix_go     = staged_stream | (staged_close & phase);
   wire open_done     = open_valid & open_ready;
   wire finish_done   = finish_valid & finish_ready;
 
@@ -118,7 +115,7 @@ module cygnus_shifter (
 
   assign open_valid  = staged_live & (staged_op == OP_OPEN);
   assign open_mark   = write_pointer;
-  assign close_valid = staged_close & (phase == 2'd0);
+  assign close_valid = staged_close & ~phase;
   assign abort = failed;
 
   // LENGTH VARINT
@@ -152,8 +149,8 @@ module cygnus_shifter (
 
   // KEY AND LENGTH CHUNK
   wire [2:0]  key_size    = staged_count[2:0];
-  wire [71:0] prefix_chunk = {32'd0, staged_data[39:0]} | ({40'd0, length_bytes} << {key_size, 3'd0});
-  wire [5:0]  prefix_count = {3'd0, key_size} + {3'd0, length_size};
+  wire [71:0] prefix_chunk = {32'd0, staged_data[39:0]} | ({40'd0, length_code[31:0]} << {key_size, 3'd0});
+  wire [5:0]  prefix_count = {3'd0, key_size} + {3'd0, length_code[34:32]};
 
   // STAGING
   // A token taken while a chunk is placed gets its rotation from the pointer after that chunk.
@@ -190,10 +187,6 @@ module cygnus_shifter (
   always @(posedge gated_clk) begin
     if (close_done)
       close_length <= write_pointer - close_mark;
-    if (length_go) begin
-      length_bytes <= length_code[31:0];
-      length_size <= length_code[34:32];
-    end
   end
 
   // WINDOW ROTATION
@@ -341,7 +334,7 @@ module cygnus_shifter (
   always @(posedge clk) begin
     if (rst | start) begin
       staged_valid <= 1'b0;
-      phase <= 2'd0;
+      phase <= 1'b0;
     end else begin
       if (put_take)
         staged_valid <= 1'b1;
@@ -349,11 +342,9 @@ module cygnus_shifter (
         staged_valid <= 1'b0;
 
       if (close_done)
-        phase <= 2'd1;
-      else if (length_go)
-        phase <= 2'd2;
+        phase <= 1'b1;
       else if (prefix_go)
-        phase <= 2'd0;
+        phase <= 1'b0;
     end
   end
 

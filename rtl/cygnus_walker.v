@@ -237,9 +237,13 @@ module cygnus_walker (
   wire d_simple = ~d_bad & ~d_repeated & ~d_string & ~d_message;
   wire take_field = (run_take & ~d_simple & ~d_bad) | (close_take & (element_index != 24'd0));
   wire push_take = (state == PUSH) & push_ready & ~stop;
-  wire pop_take = (state == POP) & pop_ready & ~stop;
   wire flush = push_take;
   wire depth_zero = (depth == 8'd0);
+  wire run_last = (state == RUN) & d_valid & d_simple & d_last & ~depth_zero;
+  wire element_last = (state == ELEMENT_SCALAR) & (element_index == 24'd0) & field_last & ~depth_zero;
+  wire close_last = (state == CLOSE_WAIT) & d_valid & d_last & (element_index == 24'd0) & ~depth_zero;
+  wire pop_early = (run_last & run_take) | (element_last & token_free & ~stop) | (close_last & close_take);
+  wire pop_take = pop_ready & ~stop & ((state == POP) | pop_early);
 
   // SRAM OUTPUTS
   wire [63:0] descriptor_read [0:7];
@@ -358,7 +362,10 @@ module cygnus_walker (
   // FRAME PORTS
   assign push_valid = (state == PUSH);
   assign push_data = {first, element_index, lowest, field_position, base};
-  assign pop_valid = (state == POP);
+  // A child's last scalar or close pops the parent's frame as it leaves, so the next close follows
+  // closely. The frame stack takes a pop whenever it is ready, so an early pop is offered only in
+  // the cycle in which its token leaves.
+  assign pop_valid = (state == POP) | pop_early;
 
   wire [44:0] pop_base = pop_data[44:0];
   wire [10:0] pop_resume = pop_data[55:45];
@@ -518,7 +525,7 @@ module cygnus_walker (
           end else if (~d_simple) begin
             state_next = FIELD_READ;
           end else if (d_last) begin
-            state_next = object_end;
+            state_next = pop_take ? CLOSE_WAIT : object_end;
           end
         end
       end
@@ -555,7 +562,7 @@ module cygnus_walker (
 
       ELEMENT_SCALAR: begin
         if (emit & element_final)
-          state_next = field_end;
+          state_next = pop_take ? CLOSE_WAIT : field_end;
       end
 
       ELEMENT_READ: begin
@@ -599,7 +606,7 @@ module cygnus_walker (
           if (element_index != 24'd0)
             state_next = FIELD_READ;
           else if (d_last)
-            state_next = object_end;
+            state_next = pop_take ? CLOSE_WAIT : object_end;
           else
             state_next = RESUME_READ;
         end
@@ -667,6 +674,8 @@ module cygnus_walker (
         d_valid <= 1'b0;
       end else if (pop_take) begin
         r_valid <= 1'b1;
+        q_valid <= 1'b0;
+        d_valid <= 1'b0;
       end else if (advance) begin
         p_valid <= scan_emit;
         r_valid <= p_valid;
