@@ -21,7 +21,7 @@ GLOBAL_PLACE := $(BUILD)/4_gpl.odb
 DETAIL_PLACE := $(BUILD)/5_dpl.odb
 PLACED_TIMING := $(BUILD)/reports/5_timing.rpt
 
-.PHONY: synth floorplan place timing-placed ci-flow clean FORCE
+.PHONY: synth floorplan place timing-placed ci-flow model cases bench function early ci picture signoff clean FORCE
 
 synth: $(SYNTH)
 floorplan: $(PDN)
@@ -98,6 +98,34 @@ ci-flow: $(GLOBAL_PLACE)
 	CHECK_MODE=func $(OPENROAD) -log $(BUILD)/logs/ci_flow_func.log flow/scripts/ci_flow.tcl
 	CHECK_MODE=shift $(OPENROAD) -log $(BUILD)/logs/ci_flow_shift.log flow/scripts/ci_flow.tcl
 	$(OPENROAD) -log $(BUILD)/logs/floorplan_check.log checks/floorplan_check.tcl
+
+# MODEL AND BENCH
+model:
+	python3 -m pytest -q model
+
+cases:
+	python3 model/gen_cases.py --out tests/cases
+
+bench:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out build/signoff/bench
+
+function:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+# SIGN-OFF
+early: $(GLOBAL_PLACE)
+	signoff run signoff/$(DESIGN).toml --early $(GLOBAL_PLACE) --out build/signoff/early
+
+ci: model function ci-flow early
+
+# The placement picture in runs/ comes from this target.
+picture: $(DETAIL_PLACE)
+	@mkdir -p $(BUILD)/reports
+	PICTURE_ODB=$(DETAIL_PLACE) PICTURE_BOXES=$(BUILD)/reports/boxes.txt $(OPENROAD) -log $(BUILD)/logs/picture.log flow/scripts/dump_boxes.tcl
+	$${PYTHON_EXE:-python3} flow/scripts/layout_picture.py $(BUILD)/reports/boxes.txt runs/placed.png
+
+signoff: $(PLACED_TIMING)
+	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN)
 
 clean:
 	rm -rf $(BUILD)

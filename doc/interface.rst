@@ -438,8 +438,9 @@ An object is 8-byte aligned. Its first bytes are the presence bitmap. Bit
 ``p`` of the bitmap (the field at position ``p``) is bit ``p mod 64`` of the
 64-bit little-endian word at ``base + 8 * (p div 64)``. A field is written
 only when its presence bit is set. The host sets the bit of a repeated field
-when its count is not zero, but a set bit with a count of zero is legal and
-writes nothing.
+only when its count is not zero. A set bit with a count of zero is legal and
+writes nothing, but the engine learns that only from the count, so the
+enclosing submessage's close may then come later than the bound in the plan.
 
 The field's slot is at ``base + offset``, where the engine first clears the
 offset's low bits to the slot's alignment: the memory width for a scalar

@@ -102,6 +102,16 @@ child's close needs no read either. This is the fix for the case where a
 parent's only present field is a submessage whose lines evict the parent's
 line.
 
+The bound is that a submessage's key and length are placed at most five
+cycles after its last body byte, not counting cycles in which the ring holds
+the place stage. The walker pops the parent's frame in the cycle that the
+child's last token leaves, and the place stage takes three cycles for a
+close. The bound does not hold when the child's last present field is a
+repeated field with a count of zero, which the host never writes that way,
+because the walker learns from the count read that nothing follows. An
+assertion in the shifter checks the bound on every other close in every
+bench run.
+
 The frame stack
 ~~~~~~~~~~~~~~~
 

@@ -26,3 +26,32 @@ name = "fakeram_256x128"
 [[macro]]
 name = "fakeram7_128x64"
 model = ["tb/fakeram7_128x64.v"]
+
+# Clock and reset pins have no budget, only the specified driver.
+[[timing.port]]
+name = "*_clk"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*_rst_n"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# In shift every functional port is held to the scan budget.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# In func the scan ports carry a budget of their own, though only capture uses them.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
