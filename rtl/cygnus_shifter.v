@@ -73,7 +73,7 @@ module cygnus_shifter (
   reg  [31:0]  staged_mask;
   reg  [4:0]   turn;            // window rotation of the staged chunk
   reg  [5:0]   staged_count;
-  reg  [2:0]   staged_code;
+  reg  [2:0]   staged_code;     // error code, or CLOSE after an empty field in bit 0
   reg  [23:0]  write_pointer;
   reg  [23:0]  remaining;
   reg  [5:0]   offset;          // E - write_pointer, low bits
@@ -363,5 +363,41 @@ module cygnus_shifter (
   end
 
   assign busy = running;
+
+`ifndef SYNTHESIS
+  // CLOSE BOUND
+  // A submessage's key and length must be placed at most five cycles after its last body byte, not
+  // counting cycles in which the ring holds the place stage. A close without a body is not checked,
+  // and neither is one that the walker marks as following an empty repeated field.
+  reg [2:0] close_wait;      // cycles since the last placement, saturating
+  reg       body_placed;     // placement since the last OPEN
+  reg       close_staged;    // staged chunk is a checked CLOSE prefix
+
+  always @(posedge clk) begin
+    if (rst | start) begin
+      close_wait <= 3'd0;
+      body_placed <= 1'b0;
+      close_staged <= 1'b0;
+    end else begin
+      if (place_try & close_staged & body_placed)
+        assert (close_wait <= 3'd5);
+
+      if (place_try)
+        close_wait <= 3'd1;
+      else if (~beat_stall & (close_wait != 3'd7))
+        close_wait <= close_wait + 3'd1;
+
+      if (place_try)
+        body_placed <= 1'b1;
+      else if (open_done)
+        body_placed <= 1'b0;
+
+      if (prefix_go)
+        close_staged <= (staged_op == OP_CLOSE) & ~staged_code[0];
+      else if (place_try)
+        close_staged <= 1'b0;
+    end
+  end
+`endif
 
 endmodule

@@ -144,6 +144,7 @@ module cygnus_walker (
   reg          prefetch_discard;
   reg          answer_valid;
   reg          table_stage;
+  reg          tail_empty;      // last present field wrote nothing
 
   // JOB CONTEXT
   reg  [47:3]  base;
@@ -443,6 +444,7 @@ module cygnus_walker (
       CLOSE_WAIT: begin
         emit = token_free & d_valid;
         emit_op = OP_CLOSE;
+        emit_kind = {4'd0, tail_empty};
         emit_field = d_field;
       end
 
@@ -657,6 +659,7 @@ module cygnus_walker (
       answer_valid <= 1'b0;
       table_stage <= 1'b0;
       table_done <= 1'b0;
+      tail_empty <= 1'b0;
     end else begin
       state <= state_next;
 
@@ -713,6 +716,12 @@ module cygnus_walker (
 
       // answers
       answer_valid <= rsp_valid & live & ~prefetch_pending & ~rsp_error;
+
+      // empty repeated field
+      if (emit & (emit_op != OP_READ))
+        tail_empty <= 1'b0;
+      else if ((state == FIELD_DISPATCH) & field_repeated & (word1 == 24'd0))
+        tail_empty <= 1'b1;
 
       // table access
       table_stage <= table_request;
