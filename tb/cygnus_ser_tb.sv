@@ -1059,6 +1059,22 @@ module cygnus_ser_tb;
     check_if_completed(big, done_count);
     run_job(big);
 
+    // A core reset alone must not release a hold that software has set.
+    phase = "intake hold through a core reset";
+    register_write(CONTROL, 32'h1);
+    wait_core(random_range(5, 40));
+    reset_core(16);
+    offer_job(big);
+    repeat (200) begin
+      @(posedge core_clk);
+      if (job_ready) fail("job_ready rose after a core reset while the intake hold was set");
+    end
+    fork
+      register_write(CONTROL, 32'h0);
+      await_accept();
+    join
+    await_completion(big);
+
     phase = "minimum cfg reset";
     offer_job(big);
     await_accept();
