@@ -46,7 +46,7 @@ module cygnus_ring (
   reg         read_inflight;
   reg         address_pending;
   reg  [1:0]  fifo_count;
-  reg         fifo_head;
+  reg  [1:0]  fifo_head;
   reg  [4:0]  outstanding;      // bursts issued, response not yet taken
   reg  [4:0]  data_credit;      // bursts with address accepted, data not yet sent
   reg         response_ready;
@@ -89,10 +89,13 @@ module cygnus_ring (
   reg          inflight_end;
   reg  [255:0] fifo_data0;
   reg  [255:0] fifo_data1;
+  reg  [255:0] fifo_data2;
   reg  [31:0]  fifo_strobe0;
   reg  [31:0]  fifo_strobe1;
+  reg  [31:0]  fifo_strobe2;
   reg          fifo_end0;
   reg          fifo_end1;
+  reg          fifo_end2;
 
   // HANDSHAKES
   wire beat_take     = beat_valid & space;
@@ -117,7 +120,9 @@ module cygnus_ring (
   // Writes win the macro pair, and a read that meets a write to its pair waits one cycle.
   wire         write_half  = beat_address[5];
   wire         read_half   = read_index[0];
-  wire         fifo_room   = {1'b0, fifo_count} + {2'd0, read_inflight} <= {2'd0, data_take} + 3'd1;
+  // Three entries let a read start without crediting the W beat leaving in the same cycle,
+  // so m_axi_wready reaches neither the macro enables nor the burst start.
+  wire         fifo_room   = {1'b0, fifo_count} + {2'd0, read_inflight} <= 3'd2;
   wire         read_go     = reading & fifo_room & ~(beat_take & (write_half == read_half));
   wire         read_done   = read_index == read_top;
 
@@ -236,24 +241,33 @@ module cygnus_ring (
 
   // WRITE DATA BUFFER
   // The macro output is valid only in the cycle after the read, so it is taken into the buffer at once.
-  wire         fifo_tail   = fifo_head ^ fifo_count[0];
+  wire [2:0]   fifo_sum    = {1'b0, fifo_head} + {1'b0, fifo_count};
+  wire [1:0]   fifo_tail   = (fifo_sum >= 3'd3) ? fifo_sum[1:0] - 2'd3 : fifo_sum[1:0];
   wire [255:0] inflight_data = inflight_half ? ring_data[511:256] : ring_data[255:0];
 
   wire         entry0_clk;
   wire         entry1_clk;
+  wire         entry2_clk;
 
   cygnus_clock_gate entry0_gate (
     .clk         (clk),
-    .enable      (read_inflight & ~fifo_tail),
+    .enable      (read_inflight & (fifo_tail == 2'd0)),
     .test_enable (scan_en),
     .gated_clk   (entry0_clk)
   );
 
   cygnus_clock_gate entry1_gate (
     .clk         (clk),
-    .enable      (read_inflight & fifo_tail),
+    .enable      (read_inflight & (fifo_tail == 2'd1)),
     .test_enable (scan_en),
     .gated_clk   (entry1_clk)
+  );
+
+  cygnus_clock_gate entry2_gate (
+    .clk         (clk),
+    .enable      (read_inflight & (fifo_tail == 2'd2)),
+    .test_enable (scan_en),
+    .gated_clk   (entry2_clk)
   );
 
   always @(posedge entry0_clk) begin
@@ -268,13 +282,19 @@ module cygnus_ring (
     fifo_end1 <= inflight_end;
   end
 
+  always @(posedge entry2_clk) begin
+    fifo_data2 <= inflight_data;
+    fifo_strobe2 <= inflight_strobe;
+    fifo_end2 <= inflight_end;
+  end
+
   assign m_axi_awvalid = address_pending;
   assign m_axi_awaddr  = burst_address;
   assign m_axi_awlen   = {5'd0, burst_length};
   assign m_axi_wvalid  = (fifo_count != 2'd0) & (data_credit != 5'd0);
-  assign m_axi_wdata   = fifo_head ? fifo_data1 : fifo_data0;
-  assign m_axi_wstrb   = fifo_head ? fifo_strobe1 : fifo_strobe0;
-  assign m_axi_wlast   = fifo_head ? fifo_end1 : fifo_end0;
+  assign m_axi_wdata   = fifo_head[1] ? fifo_data2 : (fifo_head[0] ? fifo_data1 : fifo_data0);
+  assign m_axi_wstrb   = fifo_head[1] ? fifo_strobe2 : (fifo_head[0] ? fifo_strobe1 : fifo_strobe0);
+  assign m_axi_wlast   = fifo_head[1] ? fifo_end2 : (fifo_head[0] ? fifo_end1 : fifo_end0);
   assign m_axi_bready  = response_ready;
 
   // COMPLETION
@@ -297,7 +317,7 @@ module cygnus_ring (
       read_inflight <= 1'b0;
       address_pending <= 1'b0;
       fifo_count <= 2'd0;
-      fifo_head <= 1'b0;
+      fifo_head <= 2'd0;
       outstanding <= 5'd0;
       data_credit <= 5'd0;
       response_ready <= 1'b0;
@@ -311,7 +331,8 @@ module cygnus_ring (
       space <= ~have_beats | occupied[6] | (occupied <= 7'd61);
       read_inflight <= read_go;
       fifo_count <= fifo_count + {1'b0, read_inflight} - {1'b0, data_take};
-      fifo_head <= fifo_head ^ data_take;
+      if (data_take)
+        fifo_head <= (fifo_head == 2'd2) ? 2'd0 : fifo_head + 2'd1;
       outstanding <= outstanding + {4'd0, burst_start} - {4'd0, response_take};
       data_credit <= data_credit + {4'd0, address_take} - {4'd0, data_end};
 
