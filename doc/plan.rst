@@ -266,7 +266,105 @@ test enable.
 Size
 ----
 
-``LINE_COUNT`` (2 to 6, planned 4) sets only the line buffer. The cell count
-at the first synthesis sets it within its range to come nearest 50,000
-cells. If the design is still off with the parameter set, the planned size
-here is corrected; it is never padded, and no function is cut.
+``LINE_COUNT`` (2 to 6, planned 4) sets only the line buffer. The design
+has 64,977 cells at 4 and 60,153 at 2, so no value in the range comes near
+the 50,000 first planned. The scalar goal of 950 fields per 1,000 cycles is
+met at 4 (955) but not at 3 (942) or 2 (641), because the scalar workload's
+presence reloads then evict its field lines. ``LINE_COUNT`` is therefore 4,
+and the planned size is corrected to about 65,000 cells.
+
+Floorplan
+---------
+
+The die is a 3:2 rectangle whose core holds standard cells and macros at
+52% utilization at the floorplan, macros included. The macros take
+12,660 um2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - Macro
+     - Size (um)
+     - Count
+     - Area (um2)
+   * - Descriptor banks
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - 8
+     - 5,618
+   * - Header banks
+     - ``fakeram7_256x32``
+     - 8.36 x 42.0
+     - 2
+     - 702
+   * - Frame stack
+     - ``fakeram7_128x64``
+     - 16.72 x 21.6
+     - 2
+     - 722
+   * - Staging ring
+     - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - 4
+     - 5,618
+
+Synthesis with ``LINE_COUNT`` = 4 gives 64,977 cells and 9,420 um2 of
+standard cells after the scan swap (run r08), so the core is
+(9,420 + 12,660) / 0.52 = 42,460 um2, which at 3:2 is 251.9 x 168.5 um. The
+floorplan stage computes the outline from the netlist, so it follows the RTL
+until the outline is frozen. The
+core equals the die, and the pins sit on its edges.
+
+The data flows west to east along the north half and the control loops
+close in the middle:
+
+- The ring's four macros stand in the north-east corner, flush with the top
+  edge, with their pin edges facing the shifter's window registers to the
+  west.
+- The AXI pins (672) are on the north edge west of the ring, read channels
+  first, so no pin stands over a macro.
+- The eight descriptor and two header macros line the south edge in pairs
+  that share a pin channel, with a 30 um gap at the centre for the 107 south
+  pins (register port, clocks, resets, scan).
+- The frame stack's two macros sit on the west edge, below the 260 job and
+  completion pins.
+- Macros keep R0 or MY, so their M4 pins stay on track. Channels between
+  macros get halos and soft placement blockages.
+
+Power grid
+~~~~~~~~~~
+
+M1 and M2 follow the rails, M5 and M6 carry straps every 10.8 um, and M7
+straps every 21.6 um are the block's supply pins. Nothing is routed above
+M7. The strap pitches are a first choice and are still to be checked against
+the static IR limit of 3% per rail, with the macro powers of the
+specification.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+At SS with 5% OCV and 30 ps of setup uncertainty, a register-to-register
+path has about 920 ps of logic and wire after the 1,000 ps period is
+derated. The port budgets count from the mean clock arrival at the block's
+registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Outside
+     - Left inside, before uncertainty
+   * - ``m_axi_*``
+     - 450 ps
+     - 550 ps
+   * - ``job_*``, ``cpl_*``
+     - 400 ps
+     - 600 ps
+   * - ``reg_*`` on ``cfg_clk``
+     - 5 ns
+     - 5 ns
+
+Every AXI input and output therefore meets a register within one or two
+gates of its pin, and the ready outputs (``m_axi_rready``, ``job_ready``)
+come from registers or a single gate behind them.

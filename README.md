@@ -9,7 +9,7 @@ SRAM macros.
 
 ![Placed design, registers coloured by unit](runs/placed.png)
 
-The picture is the detailed placement of run r03: the staging ring's four macros in the north-east
+The picture is the detailed placement of run r08: the staging ring's four macros in the north-east
 corner, the schema tables along the south edge with a gap for the south pins, the frame stack on the
 west edge, and the fetch unit (green), encoder (orange), shifter (red) and walker (blue) between
 them. Unnamed logic is grey.
@@ -19,30 +19,53 @@ them. Unnamed logic is grey.
 The design is **not signed off**. The RTL, the testbench and the flow through detailed placement
 have landed, and the block is at the trial-netlist stage. The clock tree, routing, GDS and the full
 `signoff` run have not been done yet, so the timing, power, IR, DRC and LVS targets below are open.
-The figures come from commit 0064d47 (bench) and from the runs named in the table, which are
-recorded in `runs/`.
+The bench figures come from the last commit's bench run (the same figures since run r07), and
+the layout figures from the runs named in the table, which are recorded in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Bench, every run passes | 9 runs | 9 of 9 pass | r07 |
-| Line and branch coverage | 90% | 99.7% lines, 98.9% branches (before the throughput fix) | bench runs of commit 4b044d3 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 (before the throughput fix) | bench runs of commit 4b044d3 |
+| Bench, every run passes | 9 runs | 9 of 9 pass | last commit |
+| Line and branch coverage | 90% | 99.7% lines, 98.8% branches | `make ci` on a clean clone of commit d8e1586 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | `make ci` on a clean clone of commit d8e1586 |
 | `scalar_fields_per_kcycle` | at least 950 | 955 | r07 |
 | `string_bytes_per_kcycle` | at least 30,400 | 30,853 | r07 |
 | `packed_bytes_per_kcycle` | at least 30,400 | 31,348 | r07 |
-| Cells | about 50,000 | 63,757 (open: `planned_cells`) | r03 |
-| Setup at SS, placed, ideal clocks | 0 ps | -21.0 ps WNS, -376.1 ps TNS (open) | r03 |
+| Cells | about 50,000 | 64,977 (open: `planned_cells`) | r08 |
+| Setup at SS, placed, ideal clocks | 0 ps | -22.7 ps WNS, -105.2 ps TNS (open) | r08 |
 | Hold at SS and FF, 5 ps uncertainty | 0 ps | not run (no clock tree) | |
 | Data transition | 100 ps | 12 nets up to 4.7 ps over at placement (open) | r02 |
 | Clock transition | 60 ps | not run (no clock tree) | |
-| SLVT share of cells | at most 35% | 10.5% at synthesis | r02 |
+| SLVT share of cells | at most 35% | 10.9% at synthesis | r08 |
 | Idle power against full load | at most 15% | not run | |
 | Hold buffers against cell area | under 10% | not run | |
 | Static IR drop per rail | 3% | not run | |
-| Utilization at the floorplan | 52% | 51.97% | r03 |
+| Utilization at the floorplan | 52% | 52.0% | r08 |
 
 Open items stand in `signoff/pending`. `LINE_COUNT` is 4: at 2 the block has 60,153 cells but the
 scalar figure falls to 641, and at 3 to 942 (runs r04 and r05).
+
+## Known weaknesses
+
+These were found by probes, by the testbench's author or by reasoning, and are not fixed yet.
+
+- Seven mutants survive the bench (the bars pass at 27 of 30 and 16 of 20): a clock gate's test
+  enable, bit 36 of the frame SRAM's write data (needs nesting deeper than four with scattered
+  objects), two clock-gate enables that only save power, the walker's early frame pop and its
+  simple-field test, and the frame stack's pending counter.
+- The five-cycle close bound is not held when a submessage's last present field is a repeated
+  field of count zero, which the host does not write (interface note, Object memory). The
+  assertion in the shifter exempts exactly those closes.
+- If a core reset ends within about three core cycles of the configuration side dropping a
+  request that the core had already performed, the core can perform it again and raise a short
+  acknowledge, which a following access could take as its own. The bench does not reach it, and
+  a fix needs a sequence tag on the crossing.
+- The bench cannot align a table access and `job_valid` in one cycle across the two clock
+  domains, so that case of the interface note is not tested at the ports.
+- `cygnus_frames` declares net arrays that Icarus does not read, so the planned four-state Icarus
+  simulation cannot run until they are rewritten.
+- Not yet written or run: gate-level simulation, the four-state simulation, the scan shift
+  simulation through every chain, clock tree, hold repair, routing, GDS, power, IR drop and the
+  full `signoff` run. The second stepping's ECO is not started.
 
 ## Using the repository
 
