@@ -21,7 +21,7 @@ GLOBAL_PLACE := $(BUILD)/4_gpl.odb
 DETAIL_PLACE := $(BUILD)/5_dpl.odb
 PLACED_TIMING := $(BUILD)/reports/5_timing.rpt
 
-.PHONY: synth floorplan place timing-placed ci-flow model cases bench function early ci picture signoff clean FORCE
+.PHONY: synth floorplan place timing-placed ci-flow model cases bench function four-state early ci picture signoff clean FORCE
 
 synth: $(SYNTH)
 floorplan: $(PDN)
@@ -112,11 +112,14 @@ bench:
 function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
+four-state:
+	checks/four_state.sh
+
 # SIGN-OFF
 early: $(GLOBAL_PLACE)
 	signoff run signoff/$(DESIGN).toml --early $(GLOBAL_PLACE) --out build/signoff/early
 
-ci: model function ci-flow early
+ci: model function four-state ci-flow early
 
 # The placement picture in runs/ comes from this target.
 picture: $(DETAIL_PLACE)

@@ -294,7 +294,8 @@ module cygnus_ring (
   assign m_axi_wvalid  = (fifo_count != 2'd0) & (data_credit != 5'd0);
   assign m_axi_wdata   = fifo_head[1] ? fifo_data2 : (fifo_head[0] ? fifo_data1 : fifo_data0);
   assign m_axi_wstrb   = fifo_head[1] ? fifo_strobe2 : (fifo_head[0] ? fifo_strobe1 : fifo_strobe0);
-  assign m_axi_wlast   = fifo_head[1] ? fifo_end2 : (fifo_head[0] ? fifo_end1 : fifo_end0);
+  // The buffer's entries have no reset, so wlast is held low while no beat is valid.
+  assign m_axi_wlast   = m_axi_wvalid & (fifo_head[1] ? fifo_end2 : (fifo_head[0] ? fifo_end1 : fifo_end0));
   assign m_axi_bready  = response_ready;
 
   // COMPLETION

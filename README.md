@@ -40,6 +40,7 @@ the layout figures from the runs named in the table, which are recorded in `runs
 | Hold buffers against cell area | under 10% | not run | |
 | Static IR drop per rail | 3% | not run | |
 | Utilization at the floorplan | 52% | 52.0% | r08 |
+| No control output unknown after reset (Icarus, four-state) | 11 outputs known | 11 of 11 known for 200 cycles | `make four-state`, last commit |
 
 Open items stand in `signoff/pending`. `LINE_COUNT` is 4: at 2 the block has 60,153 cells but the
 scalar figure falls to 641, and at 3 to 942 (runs r04 and r05).
@@ -61,9 +62,7 @@ These were found by probes, by the testbench's author or by reasoning, and are n
   a fix needs a sequence tag on the crossing.
 - The bench cannot align a table access and `job_valid` in one cycle across the two clock
   domains, so that case of the interface note is not tested at the ports.
-- `cygnus_frames` declares net arrays that Icarus does not read, so the planned four-state Icarus
-  simulation cannot run until they are rewritten.
-- Not yet written or run: gate-level simulation, the four-state simulation, the scan shift
+- Not yet written or run: gate-level simulation, the scan shift
   simulation through every chain, clock tree, hold repair, routing, GDS, power, IR drop and the
   full `signoff` run. The second stepping's ECO is not started.
 
@@ -78,7 +77,8 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the model's tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow
+It runs the model's tests, `signoff run --only lock,design,bench,coverage,mutants`, the
+four-state simulation, the flow
 through global placement with its checks and the floorplan check, and `signoff run --early` on the
 placed database. It takes about 20 minutes.
 
@@ -88,6 +88,7 @@ placed database. It takes about 20 minutes.
 | `make cases` | Regenerates `tests/cases` from the model |
 | `make bench` | `signoff` lock, design and bench checks |
 | `make function` | The bench with coverage and mutants |
+| `make four-state` | Icarus four-state run: no control output unknown after both resets |
 | `make synth` | ORFS synthesis at the WC corner |
 | `make floorplan`, `make place` | Floorplan and power grid, then placement with scan stitching |
 | `make timing-placed` | Placed timing at SS |
