@@ -7,3 +7,4 @@ r05,0064d47,3,bench,,,,,,,,LINE_COUNT trial; scalar figure 942
 r06,4b044d3,4,bench,,,,,,,,workload figures 955 / 25922 / 25994 before the throughput fix
 r07,0064d47,4,bench,,,,,,,,workload figures 955 / 30853 / 31348 after the throughput fix
 r08,cbf6c52,4,detailed placement,64977,-22.7,-105.2,-3.7,,,9420,third write-data entry in the ring; worst paths m_axi_rready and the header bank select
+r09,8dabe8b with headers moved,4,detailed placement,64977,-169.2,-345.2,-4.6,,,9420,header pair moved west of the south gap; descriptor bank select to walker.d_bad got worse; floorplan change reverted
