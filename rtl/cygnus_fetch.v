@@ -357,15 +357,18 @@ module cygnus_fetch #(
   // is also the outstanding read count.
   reg  [3:0]           route_write;
   reg  [3:0]           route_read;
+  reg  [3:0]           route_after;     // route_read plus one
   reg                  route_fill [0:15];
   reg  [SLOT_BITS-1:0] route_slot [0:15];
   reg  [BURST_BITS-1:0] route_length [0:15];  // beats less one
   reg  [RING_BITS:0]   stream_used;
   reg                  stream_inside;   // within a stream burst
 
-  wire                 route_head_fill = route_fill[route_read];
-  wire [SLOT_BITS-1:0] route_head_slot = route_slot[route_read];
-  wire [BURST_BITS-1:0] route_head_length = route_length[route_read];
+  // The head entry is kept in registers, so that m_axi_rready and the beat
+  // routing start from flops and not from a sixteen-way select.
+  reg                  route_head_fill;
+  reg  [SLOT_BITS-1:0] route_head_slot;
+  reg  [BURST_BITS-1:0] route_head_length;
   wire                 stream_room = stream_inside | (stream_used + {2'd0, route_head_length} < RING_SIZE);
 
   assign m_axi_rready = ~rst & (route_count != 5'd0) & (route_head_fill | discard | stream_room);
@@ -381,13 +384,36 @@ module cygnus_fetch #(
       route_count <= 5'd0;
       route_write <= 4'd0;
       route_read <= 4'd0;
+      route_after <= 4'd1;
     end else begin
       route_count <= route_count + {4'd0, ar_push} - {4'd0, beat_last};
       if (ar_push)
         route_write <= route_write + 4'd1;
-      if (beat_last)
-        route_read <= route_read + 4'd1;
+      if (beat_last) begin
+        route_read <= route_after;
+        route_after <= route_after + 4'd1;
+      end
     end
+  end
+
+  // Candidates for the next head: the entry at the head and the one after
+  // it, each taken from this cycle's push when the push writes it. The last
+  // beat then only selects between them. The candidates are kept and the
+  // second index is a register, because synthesis otherwise merges the two
+  // reads into one whose index waits for m_axi_rvalid.
+  wire                 push_head = ar_push & (route_write == route_read);
+  wire                 push_after = ar_push & (route_write == route_after);
+  (* keep *) wire                 head_fill_same = push_head ? allocate : route_fill[route_read];
+  (* keep *) wire [SLOT_BITS-1:0] head_slot_same = push_head ? victim : route_slot[route_read];
+  (* keep *) wire [BURST_BITS-1:0] head_length_same = push_head ? ar_length[BURST_BITS-1:0] : route_length[route_read];
+  (* keep *) wire                 head_fill_after = push_after ? allocate : route_fill[route_after];
+  (* keep *) wire [SLOT_BITS-1:0] head_slot_after = push_after ? victim : route_slot[route_after];
+  (* keep *) wire [BURST_BITS-1:0] head_length_after = push_after ? ar_length[BURST_BITS-1:0] : route_length[route_after];
+
+  always @(posedge clk) begin
+    route_head_fill <= beat_last ? head_fill_after : head_fill_same;
+    route_head_slot <= beat_last ? head_slot_after : head_slot_same;
+    route_head_length <= beat_last ? head_length_after : head_length_same;
   end
 
   always @(posedge data_clk) begin
