@@ -396,19 +396,17 @@ module cygnus_fetch #(
     end
   end
 
-  // Candidates for the next head: the entry at the head and the one after
-  // it, each taken from this cycle's push when the push writes it. The last
-  // beat then only selects between them. The candidates are kept and the
-  // second index is a register, because synthesis otherwise merges the two
-  // reads into one whose index waits for m_axi_rvalid.
-  wire                 push_head = ar_push & (route_write == route_read);
-  wire                 push_after = ar_push & (route_write == route_after);
-  (* keep *) wire                 head_fill_same = push_head ? allocate : route_fill[route_read];
-  (* keep *) wire [SLOT_BITS-1:0] head_slot_same = push_head ? victim : route_slot[route_read];
-  (* keep *) wire [BURST_BITS-1:0] head_length_same = push_head ? ar_length[BURST_BITS-1:0] : route_length[route_read];
-  (* keep *) wire                 head_fill_after = push_after ? allocate : route_fill[route_after];
-  (* keep *) wire [SLOT_BITS-1:0] head_slot_after = push_after ? victim : route_slot[route_after];
-  (* keep *) wire [BURST_BITS-1:0] head_length_after = push_after ? ar_length[BURST_BITS-1:0] : route_length[route_after];
+  // The head registers reload from the route table every cycle, so an entry
+  // pushed into an empty table is seen a cycle late. No beat can be lost by
+  // that, because its read leaves through the registered AR channel first.
+  // The candidates are kept and the second index is a register of its own,
+  // so that synthesis cannot fold m_axi_rvalid into the read index.
+  (* keep *) wire                  head_fill_same = route_fill[route_read];
+  (* keep *) wire [SLOT_BITS-1:0]  head_slot_same = route_slot[route_read];
+  (* keep *) wire [BURST_BITS-1:0] head_length_same = route_length[route_read];
+  (* keep *) wire                  head_fill_after = route_fill[route_after];
+  (* keep *) wire [SLOT_BITS-1:0]  head_slot_after = route_slot[route_after];
+  (* keep *) wire [BURST_BITS-1:0] head_length_after = route_length[route_after];
 
   always @(posedge clk) begin
     route_head_fill <= beat_last ? head_fill_after : head_fill_same;
