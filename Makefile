@@ -20,13 +20,23 @@ PDN := $(BUILD)/3_pdn.odb
 GLOBAL_PLACE := $(BUILD)/4_gpl.odb
 DETAIL_PLACE := $(BUILD)/5_dpl.odb
 PLACED_TIMING := $(BUILD)/reports/5_timing.rpt
+CLOCK_TREE := $(BUILD)/6_1_tree.odb
+CLOCK_REPAIR := $(BUILD)/6_cts.odb
+GLOBAL_ROUTE := $(BUILD)/7_grt.odb
+DETAIL_ROUTE := $(BUILD)/8_drt.odb
+FINAL := $(BUILD)/final/6_final.odb
+GDS := $(BUILD)/final/6_final.gds
 
-.PHONY: synth floorplan place timing-placed ci-flow model cases bench function four-state early ci picture signoff clean FORCE
+.PHONY: synth floorplan place timing-placed cts route final gds scan-shift sources figures idle-power ci-flow model cases bench function four-state early ci picture signoff clean FORCE
 
 synth: $(SYNTH)
 floorplan: $(PDN)
 place: $(DETAIL_PLACE)
 timing-placed: $(PLACED_TIMING)
+cts: $(CLOCK_REPAIR)
+route: $(DETAIL_ROUTE)
+final: $(FINAL)
+gds: $(GDS)
 
 # STAMPS
 # A stage runs again only when the content of its inputs changes, not their dates.
@@ -57,6 +67,24 @@ $(BUILD)/stamps/detail_place: FORCE | $(GLOBAL_PLACE)
 
 $(BUILD)/stamps/placed_timing: FORCE | $(DETAIL_PLACE)
 	$(call stamp,$(DETAIL_PLACE) $(LOAD) $(SDC) flow/scripts/timing.tcl)
+
+$(BUILD)/stamps/clock_tree: FORCE | $(DETAIL_PLACE)
+	$(call stamp,$(DETAIL_PLACE) $(LOAD) $(SDC) flow/scripts/clock_tree.tcl)
+
+$(BUILD)/stamps/clock_repair: FORCE | $(CLOCK_TREE)
+	$(call stamp,$(CLOCK_TREE) $(LOAD) $(SDC) flow/scripts/clock_repair.tcl flow/scripts/sram_taps.tcl)
+
+$(BUILD)/stamps/global_route: FORCE | $(CLOCK_REPAIR)
+	$(call stamp,$(CLOCK_REPAIR) $(LOAD) $(SDC) flow/scripts/global_route.tcl)
+
+$(BUILD)/stamps/detail_route: FORCE | $(GLOBAL_ROUTE)
+	$(call stamp,$(GLOBAL_ROUTE) $(LOAD) flow/scripts/detail_route.tcl)
+
+$(BUILD)/stamps/final: FORCE | $(DETAIL_ROUTE)
+	$(call stamp,$(DETAIL_ROUTE) $(LOAD) flow/scripts/finish.tcl)
+
+$(BUILD)/stamps/gds: FORCE | $(FINAL)
+	$(call stamp,$(FINAL))
 
 # SYNTHESIS
 $(SYNTH): $(BUILD)/stamps/synth
@@ -93,6 +121,39 @@ $(PLACED_TIMING): $(BUILD)/stamps/placed_timing
 	@mkdir -p $(BUILD)/reports
 	$(OPENROAD) -log $(BUILD)/logs/5_timing.log flow/scripts/timing.tcl
 
+$(CLOCK_TREE): $(BUILD)/stamps/clock_tree
+	$(OPENROAD) -log $(BUILD)/logs/6_1_tree.log flow/scripts/clock_tree.tcl
+
+$(CLOCK_REPAIR): $(BUILD)/stamps/clock_repair
+	$(OPENROAD) -log $(BUILD)/logs/6_2_repair.log flow/scripts/clock_repair.tcl
+
+$(GLOBAL_ROUTE): $(BUILD)/stamps/global_route
+	$(OPENROAD) -log $(BUILD)/logs/7_global_route.log flow/scripts/global_route.tcl
+
+# The router takes eight threads of its own.
+$(DETAIL_ROUTE): $(BUILD)/stamps/detail_route
+	$(OPENROAD) -log $(BUILD)/logs/8_detail_route.log flow/scripts/detail_route.tcl
+
+$(FINAL): $(BUILD)/stamps/final
+	$(OPENROAD) -log $(BUILD)/logs/9_finish.log flow/scripts/finish.tcl
+
+# The stream merges the kit's cell layouts into the routed DEF. The SRAMs have no layout of their own.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+MACRO_LEFS := $(foreach name,fakeram_256x64 fakeram7_256x32 fakeram7_128x64 fakeram_256x128,$(PLATFORM_DIR)/lef/$(name).lef)
+
+$(GDS): $(BUILD)/stamps/gds
+	@mkdir -p $(BUILD)/objects
+	$${PYTHON_EXE:-python3} $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(abspath $(BUILD)/objects/klayout.lyt) \
+	  --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS) \
+	  --reference-dir $(abspath $(BUILD)/final)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(DESIGN) \
+	  -rd in_def=$(abspath $(BUILD)/final/6_final.def) -rd in_files="$(CELL_GDS)" -rd seal_file= \
+	  -rd out_file=$(abspath $(GDS)) -rd tech_file=$(abspath $(BUILD)/objects/klayout.lyt) -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/logs/10_gds.log 2>&1 || (tail -20 $(BUILD)/logs/10_gds.log; false)
+
 # CHECKS
 ci-flow: $(GLOBAL_PLACE)
 	CHECK_MODE=func $(OPENROAD) -log $(BUILD)/logs/ci_flow_func.log flow/scripts/ci_flow.tcl
@@ -127,8 +188,30 @@ picture: $(DETAIL_PLACE)
 	PICTURE_ODB=$(DETAIL_PLACE) PICTURE_BOXES=$(BUILD)/reports/boxes.txt $(OPENROAD) -log $(BUILD)/logs/picture.log flow/scripts/dump_boxes.tcl
 	$${PYTHON_EXE:-python3} flow/scripts/layout_picture.py $(BUILD)/reports/boxes.txt runs/placed.png
 
-signoff: $(PLACED_TIMING)
-	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN)
+scan-shift: $(FINAL)
+	checks/scan_shift.sh
+
+# The feed points follow the final M7 straps. A changed file is a change to commit.
+sources: $(FINAL)
+	$(OPENROAD) -log $(BUILD)/logs/power_sources.log flow/scripts/power_sources.tcl
+	git diff --exit-code signoff/$(DESIGN).sources.toml
+
+figures: $(FINAL)
+	FIGURES_OUT=$(BUILD)/figures $(OPENROAD) -log $(BUILD)/logs/figures.log checks/layout_figures.tcl
+
+idle-power: $(FINAL)
+	checks/idle_power.sh
+
+# Every check runs, and the target fails if any of them failed.
+signoff: $(GDS)
+	status=0; \
+	$(MAKE) --no-print-directory sources || status=1; \
+	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) || status=1; \
+	checks/four_state.sh || status=1; \
+	checks/scan_shift.sh || status=1; \
+	$(MAKE) --no-print-directory figures || status=1; \
+	checks/idle_power.sh || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)

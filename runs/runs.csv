@@ -8,3 +8,7 @@ r06,4b044d3,4,bench,,,,,,,,workload figures 955 / 25922 / 25994 before the throu
 r07,0064d47,4,bench,,,,,,,,workload figures 955 / 30853 / 31348 after the throughput fix
 r08,cbf6c52,4,detailed placement,64977,-22.7,-105.2,-3.7,,,9420,third write-data entry in the ring; worst paths m_axi_rready and the header bank select
 r09,8dabe8b with headers moved,4,detailed placement,64977,-169.2,-345.2,-4.6,,,9420,header pair moved west of the south gap; descriptor bank select to walker.d_bad got worse; floorplan change reverted
+r10,f5f3e05 draft,4,detailed placement,,-65.3,-470.1,-6.0,,,,route head in registers with the push bypass; synthesis folded m_axi_rvalid into the read index
+r11,f5f3e05 draft,4,detailed placement,,-43.0,-280.6,-6.0,,,,head candidates kept; route_read plus one still shared the beat adder
+r12,f5f3e05,4,detailed placement,,-235.3,-568.2,-3.0,,,,second index registered; m_axi_rvalid still reached the head through the push bypass (-72.6); descriptor bank 7 to walker.d_bad placed over a long wire
+r13,18f3aa7,4,detailed placement,64822,-22.5,-53.8,-6.3,,,9411,head reloads from the table only; worst path walker.lowest

@@ -1,4 +1,4 @@
-include = "signoff/cygnus_ser.limits.toml"
+include = ["signoff/cygnus_ser.limits.toml", "signoff/cygnus_ser.sources.toml"]
 design = "design.json"
 
 [files]
@@ -61,3 +61,46 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; the RTL ties scan_out low and reads no scan_in"
+
+# Full load is the workload run's load window. The SRAM powers are the specification's.
+[power]
+mode = "func"
+workload = "test=workload"
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"
+macro_mw.fakeram_256x128 = 4.0
+macro_mw.fakeram_256x64 = 2.5
+macro_mw.fakeram7_256x32 = 1.5
+macro_mw.fakeram7_128x64 = 1.5
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each into its own reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "in test_mode the synchronizer output follows the reset pin, and shift holds both pins inactive"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["regs.cfg_request", "regs.control_hold"]
+reason = "register-port request level and intake-hold bit, cfg_clk into core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["regs.core_ack", "regs.idle", "regs.core_rst"]
+reason = "register-port acknowledge level, idle status and core reset state, core_clk into cfg_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["regs.held_write", "regs.held_header", "regs.held_upper", "regs.held_index", "regs.held_data", "regs.staging"]
+reason = "held by the four-phase handshake while cfg_request is high, and captured only after the request synchronizer has risen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["regs.read_result"]
+reason = "static while the core holds its acknowledge high, and taken by cfg_clk only after the acknowledge synchronizer has risen"

@@ -5,15 +5,28 @@ if {[info exists ::env(FLOW_BUILD)]} {
 }
 set macro_masters {fakeram_256x64 fakeram7_256x32 fakeram7_128x64 fakeram_256x128}
 
-# LIBERTY AT SS
-source $platform/liberty_suppressions.tcl
-foreach vt {RVT LVT SLVT} {
-  foreach group {AO INVBUF OA SEQ SIMPLE} {
-    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
-  }
+# LIBERTY
+# SS alone unless a stage asks for more corners. The SRAMs have one view, used at every corner.
+if {![info exists flow_corners]} {
+  set flow_corners {SS}
 }
-foreach master $macro_masters {
-  read_liberty $platform/lib/NLDM/$master.lib
+source $platform/liberty_suppressions.tcl
+if {[llength $flow_corners] > 1} {
+  define_corners {*}[string tolower $flow_corners]
+}
+foreach corner $flow_corners {
+  set corner_option {}
+  if {[llength $flow_corners] > 1} {
+    set corner_option [list -corner [string tolower $corner]]
+  }
+  foreach vt {RVT LVT SLVT} {
+    foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
+      read_liberty {*}$corner_option [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${release}.lib*]
+    }
+  }
+  foreach master $macro_masters {
+    read_liberty {*}$corner_option $platform/lib/NLDM/$master.lib
+  }
 }
 
 # CELLS KEPT OUT OF REPAIR

@@ -1,0 +1,10 @@
+source flow/scripts/load.tcl
+read_db $build/7_grt.odb
+read_guides $build/7_grt.guide
+
+# DETAILED ROUTE
+set_thread_count 8
+detailed_route -output_drc $build/reports/8_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+  -droute_end_iter 64 -or_seed 42 -verbose 1
+
+write_db $build/8_drt.odb

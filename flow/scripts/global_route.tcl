@@ -1,0 +1,54 @@
+set flow_corners {SS FF}
+source flow/scripts/load.tcl
+read_db $build/6_cts.odb
+set ::clock_tree_built 1
+read_sdc flow/constraints/cygnus_ser_func.sdc
+source $platform/setRC.tcl
+set_dont_use $dont_use
+
+# LAYERS
+# Signals use M2 to M7 and the clock tree M5 to M7, as the plan's clock section states.
+set_routing_layers -signal M2-M7 -clock M5-M7
+# M2 carries the follow-pin straps and most pin access, so it keeps the most room.
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4-M7 0.20
+
+# GLOBAL ROUTE
+pin_access
+global_route -congestion_iterations 100 -congestion_report_file $build/reports/7_congestion.rpt -verbose
+
+# REPAIR ON ROUTED PARASITICS
+# scan_en and test_mode are left free, as at the clock tree.
+unset_case_analysis [get_ports {scan_en test_mode}]
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/7_congestion_repair.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 8 -max_buffer_percent 15
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/7_congestion_timing.rpt
+
+# ANTENNAS
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+global_connect
+
+write_db $build/7_grt.odb
+write_guides $build/7_grt.guide
+
+# REPORTS
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+estimate_parasitics -global_routing
+set report $build/reports/7_grt.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $report
+report_checks -path_delay min -group_path_count 5 -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -violators >> $report
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1

@@ -1,0 +1,1 @@
+# Written by flow/scripts/power_sources.tcl from the final database.
