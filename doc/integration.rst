@@ -82,3 +82,13 @@ Scan and test
 Nine chains run from ``scan_in[k]`` to ``scan_out[k]``: eight on
 ``core_clk`` and one (bit 8) on ``cfg_clk``. The scan flops have an
 inverting output, so data inverts at each stage.
+
+Power
+-----
+
+The block's supply pins are its M7 straps, ``VDD`` and ``VSS``, every
+21.6 um. The block's static IR figures assume that the chip's M8 straps cross
+them every 43.2 um, with ``VDD`` at y = 21.6 um + k x 43.2 um and ``VSS``
+21.6 um above each, and that the chip's grid holds the M8 straps at the
+nominal supply. Any drop of the chip's grid above M8 adds to the block's
+figure, and the two together must stay within the chip's budget.

@@ -273,6 +273,30 @@ met at 4 (955) but not at 3 (942) or 2 (641), because the scalar workload's
 presence reloads then evict its field lines. ``LINE_COUNT`` is therefore 4,
 and the planned size is corrected to about 65,000 cells.
 
+Clock tree
+~~~~~~~~~~
+
+The root enters at the south centre. The tree builder takes every register
+and clock gate of ``core_clk`` and ``cfg_clk`` with BUFx4 to BUFx12f
+buffers, clusters of at most 12 sinks within 30 um, and the wire estimate of
+M5 (19 ohm/um) rather than the platform's 51 ohm/um. The root nets get the
+builder's non-default rule, and the router keeps clock nets on M5 to M7.
+
+The SRAMs' clock pins are taken off before the tree is built, so that they
+do not get a macro tree of their own. Each is then hung on a tap of the
+register tree whose arrival lands it about 50 ps ahead of the mean arrival
+at the registers that drive its inputs. The script estimates the arrival at
+the SRAM as the tap's arrival plus 50 ps and 0.8 ps per um of new wire, a
+fit at SS on this floorplan, and places a BUFx12f every 45 um from the tap
+to the SRAM's pin, so that the clock transition stays under 60 ps. The 50 ps
+input hold of the SRAMs is then met mostly by skew, and their read data
+gains the same 50 ps of setup. The report ``6_sram_taps.rpt`` gives each
+SRAM's lead.
+
+Timing repair follows with the SDC read again, so that the port budgets
+count from the built tree. ``scan_en`` and ``test_mode`` are left free
+during repair, so that shift paths get hold repair too.
+
 Floorplan
 ---------
 
@@ -337,9 +361,11 @@ Power grid
 
 M1 and M2 follow the rails, M5 and M6 carry straps every 10.8 um, and M7
 straps every 21.6 um are the block's supply pins. Nothing is routed above
-M7. The strap pitches are a first choice and are still to be checked against
-the static IR limit of 3% per rail, with the macro powers of the
-specification.
+M7. The static IR analysis takes the macro powers of the specification and
+feeds each rail only where the chip's M8 straps will cross the block's M7
+straps. We assume M8 straps every 43.2 um, VDD and VSS 21.6 um apart, as the
+integration notes state. ``flow/scripts/power_sources.tcl`` writes those
+points from the final database into ``signoff/cygnus_ser.sources.toml``.
 
 Timing budgets
 ~~~~~~~~~~~~~~

@@ -3,8 +3,8 @@ read_db $build/7_grt.odb
 read_guides $build/7_grt.guide
 
 # DETAILED ROUTE
+set_routing_layers -signal M2-M7 -clock M5-M7
 set_thread_count 8
-detailed_route -output_drc $build/reports/8_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
-  -droute_end_iter 64 -or_seed 42 -verbose 1
+detailed_route -output_drc $build/reports/8_route_drc.rpt -droute_end_iter 64 -or_seed 42 -verbose 1
 
 write_db $build/8_drt.odb
