@@ -130,7 +130,7 @@ $(CLOCK_REPAIR): $(BUILD)/stamps/clock_repair
 $(GLOBAL_ROUTE): $(BUILD)/stamps/global_route
 	$(OPENROAD) -log $(BUILD)/logs/7_global_route.log flow/scripts/global_route.tcl
 
-# The router takes eight threads of its own.
+# The router takes twelve threads of its own.
 $(DETAIL_ROUTE): $(BUILD)/stamps/detail_route
 	$(OPENROAD) -log $(BUILD)/logs/8_detail_route.log flow/scripts/detail_route.tcl
 

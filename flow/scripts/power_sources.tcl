@@ -14,7 +14,7 @@ foreach {net first} {VDD 21.6 VSS 43.2} {
   set straps {}
   foreach swire [[$block findNet $net] getSWires] {
     foreach box [$swire getWires] {
-      if {[[$box getTechLayer] getName] eq "M7" && ![$box isVia]} {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M7"} {
         lappend straps [expr {([$box xMin] + [$box xMax]) / 2.0 / $scale}]
       }
     }
