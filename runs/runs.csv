@@ -12,3 +12,5 @@ r10,f5f3e05 draft,4,detailed placement,,-65.3,-470.1,-6.0,,,,route head in regis
 r11,f5f3e05 draft,4,detailed placement,,-43.0,-280.6,-6.0,,,,head candidates kept; route_read plus one still shared the beat adder
 r12,f5f3e05,4,detailed placement,,-235.3,-568.2,-3.0,,,,second index registered; m_axi_rvalid still reached the head through the push bypass (-72.6); descriptor bank 7 to walker.d_bad placed over a long wire
 r13,18f3aa7,4,detailed placement,64822,-22.5,-53.8,-6.3,,,9411,head reloads from the table only; worst path walker.lowest
+r14,18f3aa7 with the first clock stage,4,global route,,-1.7,,8.0,0,,,clusters of 20 and one tap buffer; register clock 68.9 ps and SRAM clock 592 ps at SS; detailed route stopped after two passes
+r15,85b7fa8,4,sign-off,64806,-20.2,,-0.3,0,46,11192,clusters of 12 and tap repeaters; signoff FAIL with 21 checks passing; router markers and shorts at the top-edge ground rail; IR 5.5% VDD and 15.3% VSS
