@@ -333,11 +333,11 @@ The die is a 3:2 rectangle whose core holds standard cells and macros at
      - 4
      - 5,618
 
-Synthesis with ``LINE_COUNT`` = 4 gives 64,977 cells and 9,420 um2 of
-standard cells after the scan swap (run r08), so the core is
-(9,420 + 12,660) / 0.52 = 42,460 um2, which at 3:2 is 251.9 x 168.5 um. The
-floorplan stage computes the outline from the netlist, so it follows the RTL
-until the outline is frozen. The
+Synthesis of the frozen RTL with ``LINE_COUNT`` = 4 gives 64,822 cells and
+9,411 um2 of standard cells after the scan swap (run r13), so the core is
+(9,411 + 12,660) / 0.52 = 42,440 um2, which at 3:2 and on the row and track
+grid is 251.856 x 168.480 um. The floorplan stage computes the outline from
+the netlist, and the outline is frozen with the RTL. The
 core equals the die, and the pins sit on its edges.
 
 The data flows west to east along the north half and the control loops
