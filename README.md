@@ -19,7 +19,8 @@ south pins, the frame stack on the west edge, and the fetch unit (green), encode
 The design is **not signed off**. The RTL is frozen (below). The flow runs from synthesis through
 scan, clock tree, global and detailed routing and fill to a GDS, and `signoff` has run whole on the
 routed database of run r15 in both modes at SS, TT and FF, with 21 checks passing and routing, IR,
-DRC, LVS, slack, clocks, electrical and record failing. Every failing item stands in
+DRC, LVS, slack, clocks and electrical failing. A recording run on the same database gave the same
+figures and wrote `runs/signoff.csv`. Every failing item stands in
 `signoff/pending` with its figure, and the runs are recorded in `runs/`.
 
 The figures are from run r15 (commit 85b7fa8, routed from the placement of r13, commit 18f3aa7),
