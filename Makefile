@@ -83,7 +83,7 @@ $(BUILD)/stamps/detail_route: FORCE | $(GLOBAL_ROUTE)
 	$(call stamp,$(GLOBAL_ROUTE) $(LOAD) flow/scripts/detail_route.tcl)
 
 $(BUILD)/stamps/route_repair: FORCE | $(DETAIL_ROUTE)
-	$(call stamp,$(DETAIL_ROUTE) $(LOAD) $(SDC) flow/scripts/view_extract.tcl flow/scripts/route_repair.tcl flow/scripts/sram_clock.tcl)
+	$(call stamp,$(DETAIL_ROUTE) $(LOAD) $(SDC) flow/scripts/view_extract.tcl flow/scripts/route_repair.tcl flow/scripts/sram_clock.tcl flow/scripts/clock_network.tcl)
 
 $(BUILD)/stamps/final: FORCE | $(ROUTE_REPAIR)
 	$(call stamp,$(ROUTE_REPAIR) $(LOAD) flow/scripts/finish.tcl)

@@ -337,6 +337,6 @@ order do not change. Its own limits are tighter.
      - the ECO's own ``func`` and ``shift`` SDC
 
 Both steppings take their views from the same recipe. For the second
-stepping the top takes new Liberty, SPEF, netlist and GDS files. Its views
-have not been built yet, because its database does not exist. The recipe was
-run once on a copy of r15's database in its place and passed every check.
+stepping the top takes new Liberty, SPEF, netlist and GDS files. Where the
+second stepping's Vt swaps leave no miss, its cells keep their places and
+only their masters change.

@@ -314,6 +314,12 @@ tree stage on the r15 placement.
 - Wires are estimated with the M5 resistance (19 ohm/um) rather than the
   platform's 51 ohm/um, and the router keeps clock nets on M5 to M7. The
   root nets get the builder's non-default rule.
+- A tree buffer that drives twelve or more tree cells becomes a BUFx24.
+  Below each frame slot's clock gate one buffer drives sixteen leaf drivers
+  spread over about 25 x 55 um. The placement estimate put 39 ps at their
+  inputs, but routed they read up to 103 ps at SS in run r18, over the data
+  transition limit that sign-off applies there and far over the second
+  stepping's 75 ps. That transition is set by the driver, not the wire.
 
 Larger clusters (16 and 20 sinks) took few picoseconds off and broke the
 60 ps transition at the leaves, and a larger root buffer or balanced levels
@@ -322,14 +328,18 @@ gained nothing.
 The SRAMs' clock pins are taken off before the tree is built, so that they
 do not get a macro tree of their own. Each is then hung on a tap of the
 register tree that lands it about 50 ps ahead of the mean arrival at the
-registers that drive its inputs, with an SLVT BUFx12f every 45 um from the
+registers that drive its inputs, with an LVT BUFx12f every 45 um from the
 tap to the SRAM's pin. The tap is chosen from an estimate (the tap's
-arrival, 35 ps for the buffer and 0.8 ps per um of new wire). Legalization,
+arrival, 42 ps for the buffer and 0.8 ps per um of new wire). Legalization,
 repair and routing move the arrival afterwards, and rebuilding chains in a
 loop did not converge, because each chain loads the tree nets that the other
 taps use. The lead is therefore trimmed on the routed database by swapping
 the Vt of the chain's buffers (RVT, LVT or SLVT of the same size), which
-changes no footprint and no wire. The 50 ps input hold of the SRAMs is then
+changes no footprint and no wire. Choosing the taps again after global
+route, from the routed tree, was tried for run r19 and dropped: new and
+removed chain nets crashed the global router's incremental update, and
+moving the chains instead left the parasitics estimate inconsistent
+(EST-0104) for the repair that follows. The 50 ps input hold of the SRAMs is then
 met mostly by skew, and their read data gains the same 50 ps of setup.
 The report ``6_sram_taps.rpt`` gives each SRAM's lead.
 
@@ -392,7 +402,10 @@ close in the middle:
   that share a pin channel, with a 30 um gap at the centre for the 107 south
   pins (register port, clocks, resets, scan).
 - The frame stack's two macros sit on the west edge, below the 260 job and
-  completion pins.
+  completion pins, 0.96 um (20 M4 tracks) apart. The upper macro's lowest
+  pin is 48 nm above its edge, and with the two abutted its wire broke M4
+  spacing to the lower macro's obstruction (the one router marker of runs
+  r15 and r18).
 - Macros keep R0 or MY, so their M4 pins stay on track. Channels between
   macros get halos and soft placement blockages.
 
@@ -652,3 +665,36 @@ registers:
 Every AXI input and output therefore meets a register within one or two
 gates of its pin, and the ready outputs (``m_axi_rready``, ``job_ready``)
 come from registers or a single gate behind them.
+
+Repair margins
+~~~~~~~~~~~~~~
+
+Repair at global route works to tighter limits than the base's
+constraints, for two reasons. Detailed routing moves the figures after the
+last point where buffers can be added: in run r18 the worst transitions
+rose by up to 15 ps over the global-route estimate and hold slack at FF
+fell by about 4 ps. And the second stepping keeps this placement and most
+of these wires while its limits are 75 ps of data transition and 10 ps of
+hold uncertainty, against the base's 100 ps and 5 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Constraint
+     - Repaired to at global route
+   * - Data transition
+     - 100 ps (75 ps in the second stepping)
+     - 70 ps (``-slew_margin 30``)
+   * - Hold, SS and FF
+     - 5 ps uncertainty (10 ps in the second stepping)
+     - 14 ps margin over the uncertainty
+   * - Setup, SS
+     - 30 ps uncertainty
+     - 5 ps margin over the uncertainty
+
+Design repair runs twice, before and after timing repair, because timing
+repair adds and resizes buffers and legalization can move a new buffer far
+from its wire. Setup and hold are repaired again after the second design
+repair. The repair stage on the routed database then needs Vt swaps only,
+which move no pin and no wire.

@@ -1,7 +1,10 @@
 # SECOND STEPPING
-# A timing ECO on the base's routed database. Its stages reuse the base's scripts unchanged.
+# A timing ECO on the base's routed database. The base's repair stage swaps Vt first, then
+# eco/eco_route.tcl buffers and sizes and routes the nets it changed.
 ECO_BUILD := $(BUILD)_eco
 ECO_SDC := eco/cygnus_ser_eco_func.sdc eco/cygnus_ser_eco_shift.sdc
+ECO_VT := $(ECO_BUILD)/8_vt.odb
+ECO_SPEF := $(ECO_BUILD)/reports/route_repair.spef
 ECO_REPAIR := $(ECO_BUILD)/8_repair.odb
 ECO_FINAL := $(ECO_BUILD)/final/6_final.odb
 ECO_GDS := $(ECO_BUILD)/final/6_final.gds
@@ -11,7 +14,10 @@ ECO_GDS := $(ECO_BUILD)/final/6_final.gds
 eco: $(ECO_GDS)
 
 $(ECO_BUILD)/stamps/eco: FORCE | $(ROUTE_REPAIR)
-	$(call stamp,$(ROUTE_REPAIR) $(LOAD) $(SDC) $(ECO_SDC) eco/eco.tcl flow/scripts/view_extract.tcl flow/scripts/route_repair.tcl flow/scripts/sram_clock.tcl)
+	$(call stamp,$(ROUTE_REPAIR) $(LOAD) $(SDC) $(ECO_SDC) eco/eco.tcl flow/scripts/view_extract.tcl flow/scripts/route_repair.tcl flow/scripts/sram_clock.tcl flow/scripts/clock_network.tcl)
+
+$(ECO_BUILD)/stamps/eco_route: FORCE | $(ECO_VT)
+	$(call stamp,$(ECO_VT) $(ECO_SPEF) $(LOAD) $(SDC) $(ECO_SDC) eco/eco_route.tcl flow/scripts/clock_network.tcl)
 
 $(ECO_BUILD)/stamps/final: FORCE | $(ECO_REPAIR)
 	$(call stamp,$(ECO_REPAIR) $(LOAD) flow/scripts/finish.tcl)
@@ -19,12 +25,18 @@ $(ECO_BUILD)/stamps/final: FORCE | $(ECO_REPAIR)
 $(ECO_BUILD)/stamps/gds: FORCE | $(ECO_FINAL)
 	$(call stamp,$(ECO_FINAL))
 
-$(ECO_REPAIR): $(ECO_BUILD)/stamps/eco
+$(ECO_VT): $(ECO_BUILD)/stamps/eco
 	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
-	VIEW_ODB=$(ROUTE_REPAIR) VIEW_SPEF=$(ECO_BUILD)/reports/route_repair.spef \
+	VIEW_ODB=$(ROUTE_REPAIR) VIEW_SPEF=$(ECO_SPEF) \
 	  $(OPENROAD) -log $(ECO_BUILD)/logs/8_extract.log flow/scripts/view_extract.tcl
 	ECO_BASE=$(BUILD) FLOW_BUILD=$(ECO_BUILD) \
 	  $(OPENROAD) -log $(ECO_BUILD)/logs/8_eco.log eco/eco.tcl
+
+# Buffers and sizes what the Vt swaps left, and routes the changed nets. The router takes eight
+# threads of its own, and reads its log for the pin named by DRT-1231.
+$(ECO_REPAIR): $(ECO_BUILD)/stamps/eco_route
+	FLOW_BUILD=$(ECO_BUILD) ECO_ROUTE_LOG=$(ECO_BUILD)/logs/8_eco_route.log \
+	  $(OPENROAD) -log $(ECO_BUILD)/logs/8_eco_route.log eco/eco_route.tcl
 
 $(ECO_FINAL): $(ECO_BUILD)/stamps/final
 	FLOW_BUILD=$(ECO_BUILD) $(OPENROAD) -log $(ECO_BUILD)/logs/9_finish.log flow/scripts/finish.tcl

@@ -22,9 +22,11 @@ foreach inst [$block getInsts] {
 # its inputs, so that the 50 ps input hold is met by skew. The tap is a net of the tree whose arrival
 # plus one buffer lands there; the buffer sits at the SRAM's pin edge.
 source flow/scripts/sram_taps.tcl
+set sram_taps [choose_taps $sram_clock_nets]
+insert_taps $sram_taps
 detailed_placement
 estimate_parasitics -placement
-report_sram_taps $build/reports/6_sram_taps.rpt
+report_sram_taps $build/reports/6_sram_taps.rpt $sram_taps
 
 # TIMING REPAIR
 # scan_en and test_mode are left free, so that scan shift paths get hold repair too.

@@ -36,6 +36,35 @@ set buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_A
 clock_tree_synthesis -buf_list $buffers -root_buf BUFx12f_ASAP7_75t_SL \
   -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 30 \
   -distance_between_buffers 60 -apply_ndr root_only -repair_clock_nets
+
+# WIDE BRANCH POINTS
+# Below each frame slot's clock gate, one BUFx12f drives sixteen BUFx12f over about 25 x 55 um.
+# The placement estimate gave 39 ps at their inputs; routed, they read 103 ps at SS in run r18,
+# over the 100 ps limit and the second stepping's 75 ps. The input slew there follows the driver,
+# so a tree buffer that drives twelve tree cells or more becomes a BUFx24.
+set wide_master [$db findMaster BUFx24_ASAP7_75t_SL]
+set widened 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set output [$inst findITerm Y]
+  set net [$output getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set tree_loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match {BUF*} [[[$iterm getInst] getMaster] getName]]} {
+      incr tree_loads
+    }
+  }
+  if {$tree_loads >= 12} {
+    $inst swapMaster $wide_master
+    incr widened
+  }
+}
+puts "clock tree: $widened branch drivers widened to BUFx24"
 detailed_placement
 
 write_db $build/6_1_tree.odb

@@ -151,11 +151,14 @@ foreach name $ring {
 }
 
 # FRAME STACK
-# Flush with the west side of the core above the south row, pins facing east.
+# Flush with the west side of the core above the south row, pins facing east. The two macros
+# stand 0.96 um (20 M4 tracks) apart: abutted, the wire from the upper macro's lowest pin (48 nm
+# above its edge) broke M4 spacing to the lower macro's obstruction in runs r15 and r18.
+set frame_gap 0.96
 set y [expr {0.048 * ceil(($core_bottom + 42 + $frame_channel) / 0.048)}]
 foreach name $frames {
   place_macro -macro_name $name -location "$core_left $y" -orientation MY
-  set y [expr {$y + 21.6}]
+  set y [expr {$y + 21.6 + $frame_gap}]
 }
 
 # HALOS

@@ -21,18 +21,39 @@ global_route -congestion_iterations 100 -congestion_report_file $build/reports/7
 # REPAIR ON ROUTED PARASITICS
 # scan_en and test_mode are left free, as at the clock tree.
 unset_case_analysis [get_ports {scan_en test_mode}]
+
+# Margins for the routed database and for the second stepping. Detailed routing raised slews by up
+# to 15 ps over this stage's estimate in run r18, and the second stepping holds data transition to
+# 75 ps and hold uncertainty to 10 ps on the same placement. So transitions are repaired to 70 ps
+# here (30% of the 100 ps limit), and hold to 14 ps over the base's 5 ps uncertainty.
+set slew_margin 30
+set hold_margin 14
+
+proc legalize_and_reroute {report} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $report
+}
+
+# DESIGN REPAIR
 estimate_parasitics -global_routing
-repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/7_congestion_repair.rpt
+repair_design -slew_margin $slew_margin
+legalize_and_reroute $build/reports/7_congestion_repair.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 8 -max_buffer_percent 15
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/7_congestion_timing.rpt
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 15
+legalize_and_reroute $build/reports/7_congestion_timing.rpt
+
+# Timing repair resizes and buffers after the first design repair, and legalization can move a new
+# buffer far from its wire (in run r18 one landed 160 um along the south macro row and left a
+# 244 ps slew). A second design repair on the rerouted nets mends both. Its buffers cost setup
+# (-33 ps at SS when tried on the r18 placement), so setup and hold are repaired once more.
+estimate_parasitics -global_routing
+repair_design -slew_margin $slew_margin
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 15
+legalize_and_reroute $build/reports/7_congestion_final.rpt
 
 # ANTENNAS
 repair_antennas -iterations 5 -ratio_margin 30
@@ -49,6 +70,9 @@ set report $build/reports/7_grt.rpt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $report
 report_checks -path_delay min -group_path_count 5 -digits 1 >> $report
 report_check_types -max_slew -max_capacitance -violators >> $report
+# Pins over the second stepping's 75 ps, for the margin above.
+set_max_transition 75 [current_design]
+report_check_types -max_slew -violators > $build/reports/7_grt_slew75.rpt
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1

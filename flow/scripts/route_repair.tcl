@@ -96,27 +96,8 @@ if {$repair_trim} {
 }
 
 # CLOCK NETWORK KEPT
-# Clock nets and the tree's buffers are held by dont_touch. Registers and clock gates keep their
-# masters through dont_use, so that no clock pin moves.
-set clock_nets {}
-set clock_cells {}
-foreach pin [get_pins *] {
-  if {![sta::is_clock $pin]} {
-    continue
-  }
-  set net [$pin net]
-  if {$net ne "NULL"} {
-    dict set clock_nets [[sta::sta_to_db_net $net] getName] $net
-  }
-  set cell [$pin instance]
-  set master [get_lib_cells -of_objects $cell]
-  if {[get_property $pin direction] eq "output" && ([get_property $master is_buffer] || [get_property $master is_inverter])} {
-    dict set clock_cells [get_full_name $cell] $cell
-  }
-}
-set_dont_touch [dict values $clock_nets]
-set_dont_touch [dict values $clock_cells]
-set_dont_use {DFF* DHL* DLL* ASYNC* ICG* SDF*}
+source flow/scripts/clock_network.tcl
+lassign [hold_clock_network] clock_nets clock_cells
 puts "route repair: [dict size $clock_nets] clock nets and [dict size $clock_cells] clock buffers kept"
 
 # FASTER VT FIRST
@@ -158,8 +139,8 @@ puts "route repair: $swaps Vt swaps"
 
 # HOLD BY SLOWER VT
 # Hold misses are mended by moving data cells on the failing paths to a slower Vt of the same size,
-# where setup keeps 20 ps. On a scan link the launching flop is the only cell. No cell moves and no wire changes. Buffering here needs the router again,
-# and the incremental route of run r18 ran to 2.1 million markers before it was stopped.
+# where setup keeps 20 ps. On a scan link the launching flop is the only cell. No cell moves and
+# no wire changes, so this stage never needs the router again.
 proc slower_vt {master} {
   foreach {faster slower} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
     if {[string match *$faster $master]} {

@@ -7,7 +7,7 @@ set wire_delay 0.8
 source flow/scripts/sram_clock.tcl
 
 # Nets of the tree below the SRAM's original clock net, through buffers only, so a tap never
-# lands behind a clock gate. The port's own net is no candidate.
+# lands behind a clock gate or on another SRAM's tap chain. The port's own net is no candidate.
 proc tree_nets {block net_name} {
   set nets [list $net_name]
   set queue [list [$block findNet $net_name]]
@@ -19,7 +19,7 @@ proc tree_nets {block net_name} {
         continue
       }
       set inst [$iterm getInst]
-      if {![string match BUF* [[$inst getMaster] getName]]} {
+      if {![string match BUF* [[$inst getMaster] getName]] || [string match sram_tap_* [$inst getName]]} {
         continue
       }
       set output [$inst findITerm Y]
@@ -60,73 +60,93 @@ proc tap_stages {distance} {
 }
 
 # TAPS
-set sram_taps {}
-set scale [$block getDbUnitsPerMicron]
-foreach {inst_name net_name} $sram_clock_nets {
-  lassign [interface_arrival $inst_name] mean registers
-  set target [expr {$mean - $sram_lead}]
+# The SRAM's arrival is estimated as the tap's arrival plus 42 ps and 0.8 ps per um of new wire,
+# and the estimate closest to the target wins. An offset (ps) per SRAM corrects the estimate where
+# a first choice was measured; the lead is trimmed again after routing.
+proc choose_taps {sram_clock_nets {offsets {}}} {
+  global sram_lead tap_delay wire_delay
+  set block [ord::get_db_block]
+  set scale [$block getDbUnitsPerMicron]
+  set taps {}
+  foreach {inst_name net_name} $sram_clock_nets {
+    lassign [interface_arrival $inst_name] mean registers
+    set offset 0.0
+    if {[dict exists $offsets $inst_name]} {
+      set offset [dict get $offsets $inst_name]
+    }
+    set target [expr {$mean - $sram_lead - $offset}]
 
-  set inst [$block findInst $inst_name]
-  set clock_pin [$inst findITerm clk]
-  lassign [$clock_pin getAvgXY] found pin_x pin_y
+    set inst [$block findInst $inst_name]
+    set clock_pin [$inst findITerm clk]
+    lassign [$clock_pin getAvgXY] found pin_x pin_y
 
-  # The SRAM's arrival is estimated as the tap's arrival plus 42 ps and 0.8 ps per um of new wire,
-  # and the estimate closest to the target wins. The lead is trimmed after routing.
-  set best ""
-  set best_cost 1e9
-  foreach candidate [tree_nets $block $net_name] {
-    foreach point [net_points $block $candidate] {
-      lassign $point arrival x y
-      set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($scale)}]
-      set estimate [expr {$arrival + $tap_delay + $wire_delay * $distance}]
-      set cost [expr {abs($estimate - $target)}]
-      if {$cost < $best_cost} {
-        set best_cost $cost
-        set best [list $candidate $arrival $distance $x $y]
+    set best ""
+    set best_cost 1e9
+    foreach candidate [tree_nets $block $net_name] {
+      foreach point [net_points $block $candidate] {
+        lassign $point arrival x y
+        set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($scale)}]
+        set estimate [expr {$arrival + $tap_delay + $wire_delay * $distance}]
+        set cost [expr {abs($estimate - $target)}]
+        if {$cost < $best_cost} {
+          set best_cost $cost
+          set best [list $candidate $arrival $distance $x $y $estimate]
+        }
       }
     }
+    lassign $best tap_net tap_arrival tap_distance tap_x tap_y tap_estimate
+    lappend taps $inst_name $mean $registers $tap_net $tap_arrival $tap_distance $tap_x $tap_y \
+      [expr {$tap_estimate + $offset}]
   }
-  lassign $best tap_net tap_arrival tap_distance tap_x tap_y
-  lappend sram_taps $inst_name $mean $registers $tap_net $tap_arrival $tap_distance $tap_x $tap_y
+  return $taps
 }
 
 # The buffers go in by odb once every tap is chosen. insert_buffer here stops with EST-0104.
-set buffer_master [[ord::get_db] findMaster $tap_buffer]
-foreach {inst_name mean registers tap_net tap_arrival tap_distance tap_x tap_y} $sram_taps {
-  set clock_pin [[$block findInst $inst_name] findITerm clk]
-  lassign [$clock_pin getAvgXY] found pin_x pin_y
-  set suffix [regsub -all {[^A-Za-z0-9]+} $inst_name _]
-  set stages [tap_stages $tap_distance]
+proc chain_places {tap_x tap_y pin_x pin_y stages} {
   set x_leg [expr {$pin_x - $tap_x}]
   set y_leg [expr {$pin_y - $tap_y}]
   set length [expr {abs($x_leg) + abs($y_leg)}]
-  set input [$block findNet $tap_net]
+  set places {}
   for {set stage 1} {$stage <= $stages} {incr stage} {
     set along [expr {$length * $stage / double($stages)}]
     if {$along <= abs($x_leg)} {
-      set x [expr {round($tap_x + ($x_leg < 0 ? -$along : $along))}]
-      set y $tap_y
+      lappend places [expr {round($tap_x + ($x_leg < 0 ? -$along : $along))}] $tap_y
     } else {
-      set x $pin_x
-      set y [expr {round($tap_y + ($y_leg < 0 ? -1 : 1) * ($along - abs($x_leg)))}]
+      lappend places $pin_x [expr {round($tap_y + ($y_leg < 0 ? -1 : 1) * ($along - abs($x_leg)))}]
     }
-    set buffer [odb::dbInst_create $block $buffer_master sram_tap_${suffix}_$stage]
-    set output [odb::dbNet_create $block sram_clock_${suffix}_$stage]
-    $output setSigType CLOCK
-    [$buffer findITerm A] connect $input
-    [$buffer findITerm Y] connect $output
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set input $output
   }
-  $clock_pin connect $input
+  return $places
 }
 
-proc report_sram_taps {file} {
-  global sram_taps
+proc insert_taps {taps} {
+  global tap_buffer
+  set block [ord::get_db_block]
+  set buffer_master [[ord::get_db] findMaster $tap_buffer]
+  foreach {inst_name mean registers tap_net tap_arrival tap_distance tap_x tap_y estimate} $taps {
+    set clock_pin [[$block findInst $inst_name] findITerm clk]
+    lassign [$clock_pin getAvgXY] found pin_x pin_y
+    set suffix [regsub -all {[^A-Za-z0-9]+} $inst_name _]
+    set input [$block findNet $tap_net]
+    set stage 0
+    foreach {x y} [chain_places $tap_x $tap_y $pin_x $pin_y [tap_stages $tap_distance]] {
+      incr stage
+      set buffer [odb::dbInst_create $block $buffer_master sram_tap_${suffix}_$stage]
+      set output [odb::dbNet_create $block sram_clock_${suffix}_$stage]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $input
+      [$buffer findITerm Y] connect $output
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set input $output
+    }
+    $clock_pin connect $input
+  }
+}
+
+proc report_sram_taps {file taps} {
   set channel [open $file w]
   puts $channel [format "%-44s %9s %9s %9s %9s %9s %s" sram registers mean_ps tap_ps sram_ps lead_ps tap]
-  foreach {inst_name mean registers tap_net tap_arrival tap_distance tap_x tap_y} $sram_taps {
+  foreach {inst_name mean registers tap_net tap_arrival tap_distance tap_x tap_y estimate} $taps {
     set arrival [pin_arrival [sram_clock_pin $inst_name]]
     puts $channel [format "%-44s %9d %9.1f %9.1f %9.1f %9.1f %s (%.0f um)" $inst_name $registers $mean \
       $tap_arrival $arrival [expr {$mean - $arrival}] $tap_net $tap_distance]

@@ -1,0 +1,214 @@
+set flow_corners {SS FF}
+source flow/scripts/load.tcl
+
+# The Vt step leaves what needs a buffer. This step buffers and sizes on the routed database and
+# routes only the nets it changed.
+set route_input $build/8_vt.odb
+set route_output $build/8_repair.odb
+set route_sdc eco/cygnus_ser_eco_func.sdc
+set route_spef $build/reports/route_repair.spef
+set route_reports $build/reports
+set route_log ""
+foreach {name variable} {ECO_ROUTE_INPUT route_input ECO_ROUTE_OUTPUT route_output ECO_ROUTE_SDC route_sdc ECO_ROUTE_SPEF route_spef ECO_ROUTE_REPORTS route_reports ECO_ROUTE_LOG route_log} {
+  if {[info exists ::env($name)]} {
+    set $variable $::env($name)
+  }
+}
+file mkdir $route_reports [file dirname $route_output]
+
+read_db $route_input
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+
+# PARASITICS
+# The Vt swaps keep every wire, so the extraction of the base's routed database still holds. It is
+# never made in this session, because extract_parasitics rewrites the wires of the database it runs
+# on (see the router below).
+read_spef -corner ss $route_spef
+read_spef -corner ff $route_spef
+read_sdc $route_sdc
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $dont_use
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+# WHAT IS LEFT
+set slew_pins [sta::max_slew_violation_count]
+set hold_slack [expr {[sta::worst_slack_cmd min] * 1e12}]
+set setup_slack [expr {[sta::worst_slack_cmd max] * 1e12}]
+puts [format "eco route: %d pins over the transition limit, worst hold %.1f ps, worst setup %.1f ps" $slew_pins $hold_slack $setup_slack]
+report_check_types -max_slew -violators -no_line_splits > $route_reports/eco_route_slew_before.rpt
+
+if {$slew_pins == 0 && $hold_slack >= 0.0} {
+  puts "eco route: nothing left to repair, database written unchanged"
+  write_db $route_output
+  exit 0
+}
+
+# CLOCK NETWORK KEPT
+# A dont_touch clock gate would stop repair_design on its enable net (RSZ-3006), so gates are held
+# by dont_use and by the placement lock below.
+source flow/scripts/clock_network.tcl
+lassign [hold_clock_network] clock_nets clock_cells
+puts "eco route: [dict size $clock_nets] clock nets and [dict size $clock_cells] clock buffers kept"
+
+# START STATE
+proc footprint {master} {
+  return [regsub {_ASAP7_75t_(R|L|SL)$} $master {}]
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+set start_cells {}
+foreach inst [$block getInsts] {
+  dict set start_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getOrigin] [$inst getOrient]]
+}
+set start_nets {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set start_nets [$net getName] [net_pins $net]
+  }
+}
+
+# SIZING AND BUFFERING
+# The layer settings are the base's global route, so that new guides match the old ones.
+remove_fillers
+set_routing_layers -signal M2-M7 -clock M5-M7
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4-M7 0.20
+global_route -start_incremental
+
+# New nets have no parasitics until they are routed (EST-0027), so their slew is read low. No slew
+# margin is given, because on r18 a margin of 2% raised the buffers from 388 to 965 and one of 5% to
+# 1,920, against 2% of the base's instances for the whole ECO. The check after extraction decides
+# whether a second round is needed.
+repair_design
+repair_timing -hold -hold_margin 2 -max_buffer_percent 1
+if {[sta::worst_slack_cmd max] < 0.0} {
+  repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# LEGALIZATION
+# Cells of unchanged footprint are locked, so that only new and resized cells move.
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start_cells $name] || [$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  if {[footprint [lindex [dict get $start_cells $name] 0]] eq [footprint [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# CHANGED NETS
+# A net is routed again when a pin joined or left it, or when a cell on it was resized or moved.
+# Every other wire stays as the router left it.
+set added 0
+set resized 0
+set moved 0
+set changed_nets {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start_cells $name]} {
+    lassign [dict get $start_cells $name] master x y orient
+    set new_footprint [expr {[footprint $master] ne [footprint [[$inst getMaster] getName]]}]
+    set new_place [expr {[list $x $y $orient] ne [list {*}[$inst getOrigin] [$inst getOrient]]}]
+    incr resized $new_footprint
+    incr moved $new_place
+    if {!$new_footprint && !$new_place} {
+      continue
+    }
+  } else {
+    incr added
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed_nets [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial] || [dict exists $changed_nets $name]} {
+    continue
+  }
+  if {![dict exists $start_nets $name] || [dict get $start_nets $name] ne [net_pins $net]} {
+    dict set changed_nets $name $net
+  }
+}
+set clock_changes [llength [lmap name [dict keys $changed_nets] {expr {[dict exists $clock_nets $name] ? $name : [continue]}}]]
+puts "eco route: $added cells added, $resized resized, $moved moved, [dict size $changed_nets] nets to route"
+if {$clock_changes} {
+  error "eco route: repair changed $clock_changes clock nets"
+}
+
+set destroyed 0
+dict for {name net} $changed_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "eco route: wires of $destroyed nets removed"
+
+# INCREMENTAL ROUTE
+# Congestion left by the base is no reason to stop here, and without -allow_congestion the global
+# router would also take up every net through a congested cell.
+global_route -end_incremental -allow_congestion -congestion_report_file $route_reports/eco_route_congestion.rpt
+global_connect
+
+# The router keeps every net that still has a wire through its first three passes and routes only
+# the nets without one, so the kept wires must be exactly as the router wrote them. An extraction in
+# the same session rewrites every wire and drops the router's patches, and the router then finds
+# violations all over the die (2.1 million markers on r18).
+set_thread_count 8
+set route_drc $route_reports/eco_route_drc.rpt
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $route_drc -droute_end_iter 12 -or_seed 42 -verbose 1} message]} {
+    break
+  }
+  # A pin beside a new cell can lose its last access point (DRT-1231). Its net is then routed
+  # again as well.
+  set pin_name ""
+  if {$route_log ne "" && [file readable $route_log]} {
+    set channel [open $route_log]
+    foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} [read $channel]] {
+      set pin_name $pin
+    }
+    close $channel
+  }
+  if {$attempt == 3 || $pin_name eq "" || ![regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term_name]} {
+    error "eco route: detailed route failed: $message"
+  }
+  set iterm [[$block findInst [string map {\\ {}} $inst_name]] findITerm $term_name]
+  set net [$iterm getNet]
+  puts "eco route: $pin_name has no access point, net [$net getName] is routed again"
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+unset_dont_touch [dict values $clock_nets]
+unset_dont_touch [dict values $clock_cells]
+write_db $route_output

@@ -135,10 +135,12 @@ Bench, coverage, mutants and equivalence ran again on the frozen RTL (run r18).
 These were found by probes, by the testbench's authors, by the reviewers, by the project's own
 checks or by reasoning, and are not fixed.
 
-- Buffers cannot be added after detailed route. An incremental detailed route of 21 changed nets and
-  their neighbours reached 2.1 million markers at 90% of its first pass (run r18), so the repair
-  stage on the routed database changes only Vt. Misses that need a buffer must be met before
-  detailed route.
+- Adding buffers after detailed route is slow and untested to the end. The runaway of run r18
+  (2.1 million markers) came from `extract_parasitics` in the same session, which rewrites every
+  wire and drops the router's patches. Without it, a trial of the second stepping's buffering step
+  on r18 (438 cells, 778 nets, the router's first pass only, 4 threads) took 40 minutes and 29.9 GB,
+  and left 2,852 markers and 181 pins over 75 ps. The flow therefore repairs with margins before
+  detailed route, and the step runs only when Vt swaps leave a miss.
 - The SRAM clock taps are chosen at the clock tree, and the registers' arrivals grow more than the
   taps' through repair and routing. After the Vt trim the SRAMs stand 50 to 100 ps ahead of the
   registers that drive them (run r18), against the plan's 40 to 60 ps, and the chains have no slower
@@ -204,7 +206,7 @@ placed database. It takes about 20 minutes.
 | `make figures` | SLVT share, hold-buffer area, utilization, clock insertion, skew and transition, SRAM clock lead, and the ECO's sizes |
 | `make idle-power` | Idle against full-load standard-cell power from the workload run's two windows (Verilator, OpenSTA) |
 | `make sources` | Writes the IR feed points from the final M7 straps and fails if they changed |
-| `make eco` | The second stepping: the repair stage on a copy of the routed database with the second stepping's constraints, fill and GDS |
+| `make eco` | The second stepping: Vt swaps on a copy of the routed database with the second stepping's constraints, buffering and an incremental route where misses are left, fill and GDS |
 | `make eco-changes` | Added and moved instances of the second stepping against the base (at most 2% and 5%) |
 | `make eco-signoff` | `signoff run signoff/cygnus_ser_eco.toml` and the change count |
 | `make views` | Hand-off views of both steppings in `build/views/` (database, GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, SDCs, pin order) |
