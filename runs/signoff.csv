@@ -7,19 +7,19 @@ cygnus_ser,bench_load_start_ns,117074
 cygnus_ser,bench_packed_bytes_per_kcycle,31348
 cygnus_ser,bench_scalar_fields_per_kcycle,955
 cygnus_ser,bench_string_bytes_per_kcycle,30853
-cygnus_ser,cell_area_um2,10815.2
+cygnus_ser,cell_area_um2,11442
 cygnus_ser,core_area_um2,42505.5
 cygnus_ser,die_area_um2,42961.1
 cygnus_ser,excepted_endpoints,488
 cygnus_ser,exceptions,21
-cygnus_ser,hold_slack_ns,0.004291
+cygnus_ser,hold_slack_ns,0.010069
 cygnus_ser,max_delays_ns,1
 cygnus_ser,period_ns,1
-cygnus_ser,power_mw,115.247
-cygnus_ser,setup_slack_ns,0.00673
+cygnus_ser,power_mw,115.832
+cygnus_ser,setup_slack_ns,0.010004
 cygnus_ser,synth_cells,65001
 cygnus_ser,timed_endpoints,54022
-cygnus_ser,wire_length_um,591261
+cygnus_ser,wire_length_um,601709
 cygnus_ser_eco,bench_cycles,120866
 cygnus_ser_eco,bench_idle_end_ns,2754
 cygnus_ser_eco,bench_idle_start_ns,254

@@ -7,67 +7,70 @@ AXI4 write port so that it ends exactly at the buffer end. Every length prefix i
 written, so nothing is patched. It is one flat level, `cygnus_ser`, in ASAP7 at 1.0 GHz, with 16
 SRAM macros.
 
-![Routed design, cells coloured by unit](runs/r18_final.png)
+![Routed design, cells coloured by unit](runs/r19_final.png)
 
-The picture is the routed and filled database of run r18, with fill left out: the staging ring's
+The picture is the routed and filled database of run r19, with fill left out: the staging ring's
 four macros in the north-east corner, the schema tables along the south edge with a gap for the
 south pins, the frame stack on the west edge, and the fetch unit (green), encoder (orange), shifter
 (red) and walker (blue) between them. Unnamed logic is grey.
 
 ## Status
 
-This is release 1.0. The design is **not signed off**: `signoff` gives SIGNOFF FAIL on both
-steppings. On the first stepping every check passes but two: one router marker between two frame
-SRAMs and 43 pins over the 100 ps data transition at SS. The second stepping, a timing ECO for
-10 ps of hold uncertainty and 75 ps of data transition, fails on 1,463 pins over 75 ps and on hold
-by 2.0 ps at FF on one scan link, because the routed database takes Vt swaps only (below). Every
-miss stands in `signoff/pending` with its figure and cause, and the runs are recorded in `runs/`.
+This is release 1.0. The first stepping is **signed off**: `signoff` gives SIGNOFF PASS on `cygnus_ser` (run r19, 28 checks pass, the rest not applicable), and every project check of the base passes but the figures check, on the two own targets below.
+The second stepping, a timing ECO for
+10 ps of hold uncertainty and 75 ps of data transition, is **not signed off**: its Vt swaps left 33
+pins over 75 ps, and the detailed route of its 25 new buffers was stopped by the machine's
+out-of-memory handler, so run r19 has no routed database of it and `signoff` was not run on it.
+Two of the project's own targets are open: the SRAM clock lead and the clock insertion delay.
+Every open item stands in `signoff/pending` with its figure and cause, and the runs are recorded in
+`runs/`.
 
-The figures are from run r18: the RTL frozen at commit 55cac54 and the flow of commit d132df8, from
-synthesis to GDS, then `signoff run` on both steppings, measured by `signoff` unless the run column
-names a project check. Later commits of release 1.0 change only the figures target (which now reads
-the sign-off SPEF), the views' SDC step and the documents. `runs/signoff.csv` holds the first
-stepping's figures of that run.
+The figures are from run r19: the RTL frozen at commit 55cac54 and the flow of commit b2fe9cd, from
+the floorplan to GDS (synthesis as in run r18), then `signoff run --record` on the first stepping,
+measured by `signoff` unless the run column names a project check. Later commits of release 1.0
+change only the pending rows, the run records and the documents. `runs/signoff.csv` holds the first
+stepping's figures of r19 and the second stepping's of r18.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Bench, every run passes, RTL and both netlists | 9 runs | 9 of 9 pass; gatesim 18 of 18 | r18 |
-| Line and branch coverage | 90% | 99.7% lines, 98.8% branches | r18 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | r18 |
-| `scalar_fields_per_kcycle` | at least 950 | 955 | r18 |
-| `string_bytes_per_kcycle` | at least 30,400 | 30,853 | r18 |
-| `packed_bytes_per_kcycle` | at least 30,400 | 31,348 | r18 |
-| Equivalence, netlist against synthesis and against RTL | proved | pass | r18 |
-| Crossings, structure, constraints, exceptions | listed | pass | r18 |
-| Cells | ceiling 100,000 | 65,001 synthesized, 75,648 placed | r18 |
-| Die area (outline at RTL freeze) | 42,000 to 43,400 um2 | 42,961 um2 | r18 |
-| Setup at SS, 30 ps uncertainty, both modes | 0 ps | +6.7 ps `func`, +667 ps `shift` | r18 |
-| Hold at SS and FF, 5 ps uncertainty, both modes | 0 ps | +4.3 ps at FF, +23.4 ps at SS | r18 |
-| Data transition | 100 ps | 43 pins over at SS, worst 244.5 ps (open) | r18 |
-| Clock transition | 60 ps | 33.7 ps (`signoff`); registers 43.0 ps at SS and 29.4 ps at FF | r18, `make figures` |
-| Port register skew | 50 ps | 42.9 ps | r18 |
-| Clock insertion, core_clk mean at SS | about 300 ps | 359.5 ps (open); skew 72 ps | r18 |
-| SLVT share of cells | at most 35% | 7.09% | r18, `make figures` |
-| Hold buffers against cell area | under 10% | 1.54% | r18, `make figures` |
-| Idle power against full load | at most 15% | 8.2% (2.26 mW against 27.6 mW, extracted TT SPEF) | r18, `make idle-power` |
-| Static IR drop per rail, from the chip's M8 crossings | 3% (2% designed) | VDD 1.65%, VSS 2.00% | r18 |
-| Router violations, DRC, LVS | none | 1 router marker (open); DRC none beyond the stock classes; LVS pass | r18 |
-| SRAM clock lead over the registers that drive them | 40 to 60 ps | 50 to 99 ps, 3 of 16 within (open) | r18, `make figures` |
-| Scan shift through every chain | 9 chains | pass, 8 x 1,552 or 1,553 on core_clk and 118 on cfg_clk | r18, `make scan-shift` |
-| No control output unknown after reset (Icarus, four-state) | 11 outputs known | 11 of 11 known for 200 cycles | r18, `make four-state` |
-| Power in the load window, TT | | 115.2 mW, of which SRAMs 87.6 mW | r18 |
+| Bench, every run passes, RTL and both netlists | 9 runs | 9 of 9 pass; gatesim 18 of 18 | r19 |
+| Line and branch coverage | 90% | 99.7% lines, 98.8% branches | r19 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | r19 |
+| `scalar_fields_per_kcycle` | at least 950 | 955 | r19 |
+| `string_bytes_per_kcycle` | at least 30,400 | 30,853 | r19 |
+| `packed_bytes_per_kcycle` | at least 30,400 | 31,348 | r19 |
+| Equivalence, netlist against synthesis and against RTL | proved | pass | r19 |
+| Crossings, structure, constraints, exceptions | listed | pass | r19 |
+| Cells | ceiling 100,000 | 65,001 synthesized, 82,405 placed | r19 |
+| Die area (outline at RTL freeze) | 42,000 to 43,400 um2 | 42,961 um2 | r19 |
+| Setup at SS, 30 ps uncertainty, both modes | 0 ps | +10.0 ps | r19 |
+| Hold at SS and FF, 5 ps uncertainty, both modes | 0 ps | +10.1 ps at FF, +35.1 ps at SS | r19, `make figures` for SS |
+| Data transition | 100 ps | pass, worst 90.4 ps at SS | r19 |
+| Clock transition | 60 ps | 45.4 ps (`signoff`); registers 48.2 ps at SS and 45.4 ps at FF | r19, `make figures` |
+| Port register skew | 50 ps | 39.8 ps | r19 |
+| Clock insertion, core_clk mean at SS | about 300 ps | 365.8 ps (`signoff`); 392.9 ps by `make figures` (open); skew 73.6 ps | r19, `make figures` |
+| SLVT share of cells | at most 35% | 6.66% | r19, `make figures` |
+| Hold buffers against cell area | under 10% | 2.41% (3,781 buffers) | r19, `make figures` |
+| Idle power against full load | at most 15% | 8.3% (2.33 mW against 28.2 mW, extracted TT SPEF) | r19, `make idle-power` |
+| Static IR drop per rail, from the chip's M8 crossings | 3% (2% designed) | VDD 1.60%, VSS 1.82% | r19 |
+| Router violations, DRC, LVS | none | none; DRC none beyond the stock classes; LVS pass | r19 |
+| SRAM clock lead over the registers that drive them | 40 to 60 ps | 56 to 103 ps, 3 of 16 within (open) | r19, `make figures` |
+| Scan shift through every chain | 9 chains | pass, 8 x 1,552 or 1,553 on core_clk and 118 on cfg_clk | r19, `make scan-shift` |
+| No control output unknown after reset (Icarus, four-state) | 11 outputs known | 11 of 11 known for 200 cycles | r19, `make four-state` |
+| Power in the load window, TT | | 115.8 mW | r19 |
 
-Second stepping (`signoff/cygnus_ser_eco.toml`, run r18):
+Second stepping (`signoff/cygnus_ser_eco.toml`). Run r19 built it up to the incremental route; the
+sign-off figures are those of run r18, whose second stepping changed Vt only.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Frozen clock tree, ports, pins, pin order, outline and logic | unchanged | pass | r18 |
 | Equivalence against the base's synthesis | proved | pass | r18 |
-| Instances added and moved | at most 2% and 5% | 0% and 0% (1,412 Vt swaps) | r18, `make eco-changes` |
-| Setup at SS | 0 ps | met | r18 |
-| Hold at SS and FF, 10 ps uncertainty | 0 ps | -2.0 ps at FF on one scan link (open) | r18 |
-| Data transition | 75 ps | 1,463 pins over at SS (open) | r18 |
-| Router violations, DRC, LVS | none | the base's one router marker (open); DRC and LVS pass | r18 |
+| Instances added and moved | at most 2% and 5% | 0% and 0% (1,412 Vt swaps) in r18; r19's repair added 25 cells | r18, `make eco-changes` |
+| Setup at SS | 0 ps | met (r19 repair stage +10.1 ps) | r18 |
+| Hold at SS and FF, 10 ps uncertainty | 0 ps | -2.0 ps at FF on one scan link; r19's repair stage read +5.1 ps (open) | r18 |
+| Data transition | 75 ps | 1,463 pins over at SS in r18; 33 after r19's Vt swaps (open) | r18, r19 |
+| Router violations, DRC, LVS | none | no routed database in r19 (open) | r19 |
 
 `LINE_COUNT` is 4: at 2 the block has 60,153 cells but the scalar figure falls to 641, and at 3 to
 942 (runs r04 and r05). The specification's size of about 50,000 cells is an estimate; the plan
@@ -76,20 +79,21 @@ the design meets. Two to six lines are accepted, and the scalar figure holds at 
 
 ## Second stepping
 
-The second stepping is a timing ECO on the first stepping's routed database (`eco/`). It runs the
-base's repair stage on a copy of the base's repaired, routed database with its own constraints
-(`eco/cygnus_ser_eco_*.sdc`, which differ from the base's only in 10 ps of hold uncertainty and a
-75 ps transition limit), with the SRAM clock trim off so that the clock tree stays as placed, then
-fill and the GDS. Its sign-off configuration holds a `[frozen]` table against the base's final
-database. The RTL and the base's scripts are unchanged, so `make` still rebuilds the first
-stepping.
+The second stepping is a timing ECO on the first stepping's routed database (`eco/`). Its
+constraints (`eco/cygnus_ser_eco_*.sdc`) differ from the base's only in 10 ps of hold uncertainty
+and a 75 ps transition limit. It swaps Vt on a copy of the base's repaired, routed database with
+the SRAM clock trim off, so that the clock tree stays as placed. Where misses are left, it buffers
+and sizes with the clock network held, places only new and resized cells, removes the wires of the
+changed nets and routes them again incrementally (`eco/eco_route.tcl`), then fills and streams the
+GDS. Its sign-off configuration holds a `[frozen]` table against the base's final database. The
+RTL and the base's scripts are unchanged, so `make` still rebuilds the first stepping.
 
-The repair stage can only swap Vt on a routed database. An incremental detailed route of a few
-changed nets ran away on this block (2.1 million markers at 90% of the first pass), so no buffer
-can be added after detailed route. Vt swaps met setup and hold but one link, and left 1,463 pins
-over 75 ps, most of them on nets that need a buffer. Meeting 75 ps needs either a working
-incremental route or a base that already meets 75 ps before detailed route. Neither is in place,
-and the second stepping is open.
+The base is built for it: global route repairs transitions to 70 ps and hold to 14 ps over the
+uncertainty (the plan, Repair margins). On run r19 that brought the pins over 75 ps from 1,463
+to 33 after the Vt swaps, and hold with 10 ps of uncertainty to +5.1 ps. The buffering step then
+added 25 cells on 41 nets, and its detailed route was killed by the out-of-memory handler at 31.3 GB,
+80% into its first pass, while the base's sign-off ran beside it. The router needs about 30 GB for
+an incremental pass on this block, so the step must run alone.
 
 ## Project checks
 
@@ -142,9 +146,12 @@ checks or by reasoning, and are not fixed.
   and left 2,852 markers and 181 pins over 75 ps. The flow therefore repairs with margins before
   detailed route, and the step runs only when Vt swaps leave a miss.
 - The SRAM clock taps are chosen at the clock tree, and the registers' arrivals grow more than the
-  taps' through repair and routing. After the Vt trim the SRAMs stand 50 to 100 ps ahead of the
-  registers that drive them (run r18), against the plan's 40 to 60 ps, and the chains have no slower
-  Vt left.
+  taps' through repair and routing. After the Vt trim the SRAMs stand 56 to 103 ps ahead of the
+  registers that drive them (run r19), against the plan's 40 to 60 ps, and the chains have no slower
+  Vt left. Choosing the taps again after global route failed in the global router and the
+  parasitics estimate (run r19).
+- The mean clock insertion at SS rose from 359.5 ps (r18) to 392.9 ps (r19) against the plan's
+  about 300 ps.
 - Global placement packs the logic into the west and north (target density 0.60), and the east half
   under the ring stays empty. Spreading it at 0.45 cost 240 ps of WNS at placement (run r17).
 - Four mutants of the control draw cannot be seen at any port. Without the walker's early frame pop
