@@ -21,14 +21,19 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 
 # PARASITICS
-# The Vt swaps keep every wire, so the extraction of the base's routed database still holds. It is
-# never made in this session, because extract_parasitics rewrites the wires of the database it runs
-# on (see the router below).
-read_spef -corner ss $route_spef
-read_spef -corner ff $route_spef
+# The extraction of the input database is read from a file, never made in this session, because
+# extract_parasitics rewrites the wires of the database it runs on (see the router below). The
+# placement estimate is made first and the extraction read over it: unchanged nets keep their
+# extracted parasitics, and a net that repair changes or adds is estimated again from placement.
+# With the extraction alone, a changed net kept its old parasitics and a new one had none: on the
+# first round of run r19, a BUFx2 was left driving 14.6 fF and 11 pins stayed over 75 ps, against
+# one pin with the estimate underneath.
 read_sdc $route_sdc
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+read_spef -corner ss $route_spef
+read_spef -corner ff $route_spef
 set_dont_use $dont_use
 unset_case_analysis [get_ports {scan_en test_mode}]
 
@@ -88,11 +93,56 @@ set_global_routing_layer_adjustment M3 0.30
 set_global_routing_layer_adjustment M4-M7 0.20
 global_route -start_incremental
 
-# New nets have no parasitics until they are routed (EST-0027), so their slew is read low. No slew
-# margin is given, because on r18 a margin of 2% raised the buffers from 388 to 965 and one of 5% to
-# 1,920, against 2% of the base's instances for the whole ECO. The check after extraction decides
-# whether a second round is needed.
+# Changed and new nets are judged by the placement estimate. No slew margin is given, because on
+# r18 a margin of 2% raised the buffers from 388 to 965 and one of 5% to 1,920, against 2% of the
+# base's instances for the whole ECO. The second round, on a fresh extraction, judges the result.
 repair_design
+
+# A load can be over the limit while its driver's own transition is well within it: the wire's
+# resistance makes the difference, and repair_design, whose model of the wire is set_wire_rc, sees
+# no reason to split it (r19: wire29756/A at 81.4 ps behind a 46.8 ps BUFx6f output over 54 um).
+# Such a load gets a buffer of its own halfway along the wire.
+proc over_limit_pins {} {
+  set pins {}
+  sta::with_output_to_variable report report_check_types -max_slew -violators -no_line_splits
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc pin_location {pin} {
+  set block [ord::get_db_block]
+  regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name
+  set iterm [[$block findInst [string map {\\ {}} $inst_name]] findITerm $term_name]
+  lassign [$iterm getAvgXY] found x y
+  set dbu [$block getDbUnitsPerMicron]
+  return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+set over [over_limit_pins]
+set split_loads 0
+foreach pin $over {
+  set sta_pin [get_pins -quiet [string map {[ {\[} ] {\]}} $pin]]
+  if {$sta_pin eq "" || [get_property $sta_pin direction] ne "input"} {
+    continue
+  }
+  set net [get_nets -of_objects $sta_pin]
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1 || [lsearch -exact $over [get_full_name $driver]] >= 0} {
+    continue
+  }
+  lassign [pin_location [get_full_name $driver]] x0 y0
+  lassign [pin_location $pin] x1 y1
+  set location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [get_full_name $net] -load_pins [list $sta_pin] \
+    -location $location -buffer_name eco_split -net_name eco_split_net
+  puts "eco route: $pin is over the limit behind [get_full_name $driver], buffered at $location"
+  incr split_loads
+}
+puts "eco route: $split_loads loads buffered halfway along their wires"
 repair_timing -hold -hold_margin 2 -max_buffer_percent 1
 if {[sta::worst_slack_cmd max] < 0.0} {
   repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning

@@ -19,4 +19,4 @@ r17,7770d22 RTL with the flow of 0aa0298,4,detailed placement,,-265.2,-8110.2,13
 r18,d132df8 (RTL 55cac54),4,sign-off,65001,6.7,0.0,4.3,0,1,10815,port buffers and inset core and IR grid and SLVT clock tree; signoff FAIL on one router marker and 43 slew pins; IR 1.65% VDD and 2.00% VSS; insertion 359.5 ps
 r18-eco,d132df8,4,sign-off,,,,-2.0,,,,second stepping by 1412 Vt swaps only; 1463 pins over 75 ps; hold -2.0 ps at FF on one scan link; frozen and equivalence pass
 r19,b2fe9cd (RTL 55cac54),4,sign-off,65001,10.0,0.0,10.1,0,0,11442,frame SRAMs apart and BUFx24 branch drivers and global-route repair to 70 ps with 14 ps hold margin; no router marker and no slew pin; insertion 392.9 ps; SRAM lead 3 of 16
-r19-eco,b2fe9cd,4,eco route,,,,,,,,second stepping: 65 Vt swaps left 33 pins over 75 ps and hold +5.1 ps; 25 buffers on 41 nets; detailed route killed by the out-of-memory handler at 31.3 GB; not signed off
+r19-eco,2eec201,4,sign-off,,9.8,,5.1,,0,11444,second stepping on r19: 65 Vt swaps then 25 buffers on 41 nets; incremental route alone 40 min at 30 GB with no marker; signoff: 11 pins over 75 ps at SS (worst 120.0 ps on a new BUFx2 net); hold +5.1 ps; 0.030% added; not signed off
