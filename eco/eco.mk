@@ -1,14 +1,16 @@
 # SECOND STEPPING
 # A timing ECO on the base's routed database. The base's repair stage swaps Vt first, then
-# eco/eco_route.tcl buffers and sizes and routes the nets it changed, in two rounds: the second
-# reads a fresh extraction of the first round's routed database, and writes it through unchanged
-# when nothing is left.
+# eco/eco_route.tcl buffers and sizes and routes the nets it changed, in three rounds: each later
+# round reads a fresh extraction of the round before, and writes it through unchanged when nothing
+# is left.
 ECO_BUILD := $(BUILD)_eco
 ECO_SDC := eco/cygnus_ser_eco_func.sdc eco/cygnus_ser_eco_shift.sdc
 ECO_VT := $(ECO_BUILD)/8_vt.odb
 ECO_SPEF := $(ECO_BUILD)/reports/route_repair.spef
 ECO_ROUND_1 := $(ECO_BUILD)/8_eco_1.odb
 ECO_SPEF_1 := $(ECO_BUILD)/reports/eco_1.spef
+ECO_ROUND_2 := $(ECO_BUILD)/8_eco_2.odb
+ECO_SPEF_2 := $(ECO_BUILD)/reports/eco_2.spef
 ECO_REPAIR := $(ECO_BUILD)/8_repair.odb
 ECO_FINAL := $(ECO_BUILD)/final/6_final.odb
 ECO_GDS := $(ECO_BUILD)/final/6_final.gds
@@ -25,6 +27,9 @@ $(ECO_BUILD)/stamps/eco_route: FORCE | $(ECO_VT)
 
 $(ECO_BUILD)/stamps/eco_route_2: FORCE | $(ECO_ROUND_1)
 	$(call stamp,$(ECO_ROUND_1) $(LOAD) $(SDC) $(ECO_SDC) eco/eco_route.tcl flow/scripts/clock_network.tcl flow/scripts/view_extract.tcl)
+
+$(ECO_BUILD)/stamps/eco_route_3: FORCE | $(ECO_ROUND_2)
+	$(call stamp,$(ECO_ROUND_2) $(LOAD) $(SDC) $(ECO_SDC) eco/eco_route.tcl flow/scripts/clock_network.tcl flow/scripts/view_extract.tcl)
 
 $(ECO_BUILD)/stamps/final: FORCE | $(ECO_REPAIR)
 	$(call stamp,$(ECO_REPAIR) $(LOAD) flow/scripts/finish.tcl)
@@ -47,13 +52,22 @@ $(ECO_ROUND_1): $(ECO_BUILD)/stamps/eco_route
 	  ECO_ROUTE_LOG=$(ECO_BUILD)/logs/8_eco_route_1.log \
 	  $(OPENROAD) -log $(ECO_BUILD)/logs/8_eco_route_1.log eco/eco_route.tcl
 
-# The second round sees the first round's buffers with their routed wires.
-$(ECO_REPAIR): $(ECO_BUILD)/stamps/eco_route_2
+# Each later round sees the round before's buffers with their routed wires. Rerouting moves the
+# neighbours' coupling: on r20 the first round left 4 pins over 75 ps by the fresh extraction, all on
+# nets it had not touched (up to 79.3 ps at an SRAM's write-data pin), and the second round 1.
+$(ECO_ROUND_2): $(ECO_BUILD)/stamps/eco_route_2
 	VIEW_ODB=$(ECO_ROUND_1) VIEW_SPEF=$(ECO_SPEF_1) \
 	  $(OPENROAD) -log $(ECO_BUILD)/logs/8_extract_1.log flow/scripts/view_extract.tcl
 	FLOW_BUILD=$(ECO_BUILD) ECO_ROUTE_INPUT=$(ECO_ROUND_1) ECO_ROUTE_SPEF=$(ECO_SPEF_1) ECO_ROUTE_OUTPUT=$@ \
 	  ECO_ROUTE_REPORTS=$(ECO_BUILD)/reports/round_2 ECO_ROUTE_LOG=$(ECO_BUILD)/logs/8_eco_route_2.log \
 	  $(OPENROAD) -log $(ECO_BUILD)/logs/8_eco_route_2.log eco/eco_route.tcl
+
+$(ECO_REPAIR): $(ECO_BUILD)/stamps/eco_route_3
+	VIEW_ODB=$(ECO_ROUND_2) VIEW_SPEF=$(ECO_SPEF_2) \
+	  $(OPENROAD) -log $(ECO_BUILD)/logs/8_extract_2.log flow/scripts/view_extract.tcl
+	FLOW_BUILD=$(ECO_BUILD) ECO_ROUTE_INPUT=$(ECO_ROUND_2) ECO_ROUTE_SPEF=$(ECO_SPEF_2) ECO_ROUTE_OUTPUT=$@ \
+	  ECO_ROUTE_REPORTS=$(ECO_BUILD)/reports/round_3 ECO_ROUTE_LOG=$(ECO_BUILD)/logs/8_eco_route_3.log \
+	  $(OPENROAD) -log $(ECO_BUILD)/logs/8_eco_route_3.log eco/eco_route.tcl
 
 $(ECO_FINAL): $(ECO_BUILD)/stamps/final
 	FLOW_BUILD=$(ECO_BUILD) $(OPENROAD) -log $(ECO_BUILD)/logs/9_finish.log flow/scripts/finish.tcl
