@@ -337,6 +337,8 @@ order do not change. Its own limits are tighter.
      - the ECO's own ``func`` and ``shift`` SDC
 
 Both steppings take their views from the same recipe. For the second
-stepping the top takes new Liberty, SPEF, netlist and GDS files. Where the
-second stepping's Vt swaps leave no miss, its cells keep their places and
-only their masters change.
+stepping the top takes new Liberty, SPEF, netlist and GDS files; the
+abstract and the pin order file are the same. In run r20 the second
+stepping swapped the Vt of 64 cells and added 32 buffers (0.039% of the
+instances) on data nets; no cell of the first stepping moved, and only the
+nets of the new buffers were routed again.

@@ -74,6 +74,69 @@ it at 178.0, 117.2 um and left no pin over); and ``eco/eco.mk`` runs the
 step twice, the second time on a fresh extraction of the first round's
 routed database, writing it through when nothing is left.
 
+Rounds of run r20
+-----------------
+
+Each round ran alone on the machine (eight router threads). The counts of
+pins over 75 ps at SS are each round's own reading at its start, from the
+extraction named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Input and extraction
+     - Pins over at start
+     - Cells added
+     - Nets routed
+     - Router markers, last pass
+   * - 1
+     - Vt-swapped copy of r19, base extraction
+     - 33
+     - 26 (one of them a halfway buffer)
+     - 43
+     - 0 (389, 229, 225, 0)
+   * - 2
+     - round 1 routed, its own extraction
+     - 4
+     - 4
+     - 6
+     - 0 (151, 137, 137, 0)
+   * - 3
+     - round 2 routed, its own extraction
+     - 1
+     - 2
+     - 3
+     - 0 (98, 4, 4, 0)
+
+The four pins at the start of round 2 lay on nets that round 1 had not
+touched, among them two write-data pins of the staging ring's fourth SRAM
+(``ring.ring3.macro/wd_in[87]`` at 79.3 ps and ``wd_in[78]``): the reroute
+beside them moved their coupling. ``signoff`` on the database after round
+2 (``signoff run --record``) gave::
+
+   fail slew/func/SS: 1 pins over; worst ring.ring3.macro/wd_in[89] 0.07687 ns (at most 0.075)
+   SIGNOFF OPEN cygnus_ser_eco (not signed off): 28 passed; open: electrical; not applicable: antenna, rebuilt, levels, faults, record
+
+with setup +9.7 ps at SS, hold +5.1 ps at FF (10 ps uncertainty), no
+router marker, DRC and LVS clean, 115.8 mW, and 30 instances added (0.036%)
+and none moved by ``make eco-changes``. The third round was added for that
+pin, with the same script.
+
+After the third round ``make eco-changes`` counted 32 instances added
+(0.039%), 64 Vt swaps and none moved, and ``signoff run --record`` on the
+second stepping gave::
+
+   PASS  electrical   13 of 13 items passed, 401 s
+   SIGNOFF PASS cygnus_ser_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+with setup +8.3 ps at SS and hold +3.8 ps at FF (10 ps uncertainty), 115.8
+mW and 11,447 um2 of cells. The one pending row of the second stepping
+(transition) had nothing left under it and was removed before that run.
+The hand-off views of the second stepping were built from this database
+and pass their check; its abstract and pin order file equal the first
+stepping's apart from the design name.
+
 Where the clock insertion goes (first stepping, r19)
 ----------------------------------------------------
 
@@ -117,3 +180,13 @@ strong driver on an upper layer from the pin to the root, or a root placed
 towards the pin, would be the next attempt; it needs a new clock tree and
 therefore a new run of the first stepping from the tree stage, which did
 not fit this session. The target stays open.
+
+What was not run
+----------------
+
+- The first stepping was not built again: its database, sign-off and
+  project checks are those of run r19.
+- No new clock trunk was tried; the clock insertion and the SRAM clock
+  lead stay open as run r19 left them.
+- The ECO's rounds were not repeated from a clean build folder; each stage
+  ran once as recorded above.

@@ -28,16 +28,16 @@ cygnus_ser_eco,bench_load_start_ns,117074
 cygnus_ser_eco,bench_packed_bytes_per_kcycle,31348
 cygnus_ser_eco,bench_scalar_fields_per_kcycle,955
 cygnus_ser_eco,bench_string_bytes_per_kcycle,30853
-cygnus_ser_eco,cell_area_um2,11444.4
+cygnus_ser_eco,cell_area_um2,11447
 cygnus_ser_eco,core_area_um2,42505.5
 cygnus_ser_eco,die_area_um2,42961.1
 cygnus_ser_eco,excepted_endpoints,488
 cygnus_ser_eco,exceptions,21
-cygnus_ser_eco,hold_slack_ns,0.005104
+cygnus_ser_eco,hold_slack_ns,0.003771
 cygnus_ser_eco,max_delays_ns,1
 cygnus_ser_eco,period_ns,1
-cygnus_ser_eco,power_mw,115.835
-cygnus_ser_eco,setup_slack_ns,0.009766
+cygnus_ser_eco,power_mw,115.84
+cygnus_ser_eco,setup_slack_ns,0.00832
 cygnus_ser_eco,synth_cells,65001
 cygnus_ser_eco,timed_endpoints,54022
-cygnus_ser_eco,wire_length_um,601707
+cygnus_ser_eco,wire_length_um,601649

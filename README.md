@@ -16,20 +16,20 @@ south pins, the frame stack on the west edge, and the fetch unit (green), encode
 
 ## Status
 
-This is release 1.0. The first stepping is **signed off**: `signoff` gives SIGNOFF PASS on `cygnus_ser` (run r19, 28 checks pass, the rest not applicable), and every project check of the base passes but the figures check, on the two own targets below.
-The second stepping, a timing ECO for
-10 ps of hold uncertainty and 75 ps of data transition, is **not signed off**: its Vt swaps left 33
-pins over 75 ps, and the detailed route of its 25 new buffers was stopped by the machine's
-out-of-memory handler, so run r19 has no routed database of it and `signoff` was not run on it.
-Two of the project's own targets are open: the SRAM clock lead and the clock insertion delay.
-Every open item stands in `signoff/pending` with its figure and cause, and the runs are recorded in
-`runs/`.
+This is release 1.0. Both steppings are **signed off**: `signoff` gives SIGNOFF PASS on
+`cygnus_ser` (run r19, 28 checks pass, the rest not applicable) and on `cygnus_ser_eco`, the
+second stepping, a timing ECO for 10 ps of hold uncertainty and 75 ps of data transition (run r20,
+29 checks pass, the rest not applicable). Every project check passes but the figures check, which fails on two of the
+project's own targets that stay open: the SRAM clock lead and the clock insertion delay. They stand
+in `signoff/pending` with their figures and causes, and the runs are recorded in `runs/`.
 
-The figures are from run r19: the RTL frozen at commit 55cac54 and the flow of commit b2fe9cd, from
-the floorplan to GDS (synthesis as in run r18), then `signoff run --record` on the first stepping,
-measured by `signoff` unless the run column names a project check. Later commits of release 1.0
-change only the pending rows, the run records and the documents. `runs/signoff.csv` holds the first
-stepping's figures of r19 and the second stepping's of r18.
+The first stepping's figures are from run r19: the RTL frozen at commit 55cac54 and the flow of
+commit b2fe9cd, from the floorplan to GDS (synthesis as in run r18), then `signoff run --record`,
+measured by `signoff` unless the run column names a project check. The second stepping's are from
+run r20: the ECO scripts of commit 6f56a29 on r19's routed database, then `signoff run --record`.
+Later commits of release 1.0 change only the pending rows, the run records and the documents.
+`runs/signoff.csv` holds the first stepping's figures of r19 and the second stepping's of r20.
+The hand-off views of both steppings were built from these databases and pass their check.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -59,18 +59,19 @@ stepping's figures of r19 and the second stepping's of r18.
 | No control output unknown after reset (Icarus, four-state) | 11 outputs known | 11 of 11 known for 200 cycles | r19, `make four-state` |
 | Power in the load window, TT | | 115.8 mW | r19 |
 
-Second stepping (`signoff/cygnus_ser_eco.toml`). Run r19 built it up to the incremental route; the
-sign-off figures are those of run r18, whose second stepping changed Vt only.
+Second stepping (`signoff/cygnus_ser_eco.toml`), run r20.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Frozen clock tree, ports, pins, pin order, outline and logic | unchanged | pass | r18 |
-| Equivalence against the base's synthesis | proved | pass | r18 |
-| Instances added and moved | at most 2% and 5% | 0% and 0% (1,412 Vt swaps) in r18; r19's repair added 25 cells | r18, `make eco-changes` |
-| Setup at SS | 0 ps | met (r19 repair stage +10.1 ps) | r18 |
-| Hold at SS and FF, 10 ps uncertainty | 0 ps | -2.0 ps at FF on one scan link; r19's repair stage read +5.1 ps (open) | r18 |
-| Data transition | 75 ps | 1,463 pins over at SS in r18; 33 after r19's Vt swaps (open) | r18, r19 |
-| Router violations, DRC, LVS | none | no routed database in r19 (open) | r19 |
+| Frozen clock tree, ports, pins, pin order, outline and logic | unchanged | pass | r20 |
+| Equivalence against the base's synthesis | proved | pass | r20 |
+| Instances added and moved | at most 2% and 5% | 0.039% and 0% (32 added, 64 Vt swaps) | r20, `make eco-changes` |
+| Setup at SS, 30 ps uncertainty | 0 ps | +8.3 ps | r20 |
+| Hold at SS and FF, 10 ps uncertainty | 0 ps | +3.8 ps at FF | r20 |
+| Data transition | 75 ps | pass, no pin over at any corner | r20 |
+| Router violations, DRC, LVS | none | none; LVS pass | r20 |
+| Static IR drop per rail | 3% | pass | r20 |
+| Power in the load window, TT | | 115.8 mW | r20 |
 
 `LINE_COUNT` is 4: at 2 the block has 60,153 cells but the scalar figure falls to 641, and at 3 to
 942 (runs r04 and r05). The specification's size of about 50,000 cells is an estimate; the plan
@@ -89,11 +90,14 @@ GDS. Its sign-off configuration holds a `[frozen]` table against the base's fina
 RTL and the base's scripts are unchanged, so `make` still rebuilds the first stepping.
 
 The base is built for it: global route repairs transitions to 70 ps and hold to 14 ps over the
-uncertainty (the plan, Repair margins). On run r19 that brought the pins over 75 ps from 1,463
-to 33 after the Vt swaps, and hold with 10 ps of uncertainty to +5.1 ps. The buffering step then
-added 25 cells on 41 nets, and its detailed route was killed by the out-of-memory handler at 31.3 GB,
-80% into its first pass, while the base's sign-off ran beside it. The router needs about 30 GB for
-an incremental pass on this block, so the step must run alone.
+uncertainty (the plan, Repair margins). On run r19 that brought the pins over 75 ps after the Vt
+swaps from 1,463 (r18) to 33, and hold with 10 ps of uncertainty to +5.1 ps. The buffering step
+then runs in three rounds, each on a fresh extraction of the round before, since a reroute moves
+the coupling of the nets beside it: in run r20 they added 26, 4 and 2 cells for 33, 4 and 1 pins
+over 75 ps, and each incremental route ended with no marker. Within a round, changed and new nets
+are estimated from placement under the extraction, and a load that stays over the limit behind a
+driver within it gets a buffer halfway along its wire (`runs/r20_eco.rst`). Each round's detailed
+route takes about 40 minutes and 30 to 32 GB, so the step runs with the machine to itself.
 
 ## Project checks
 
@@ -139,19 +143,22 @@ Bench, coverage, mutants and equivalence ran again on the frozen RTL (run r18).
 These were found by probes, by the testbench's authors, by the reviewers, by the project's own
 checks or by reasoning, and are not fixed.
 
-- Adding buffers after detailed route is slow and untested to the end. The runaway of run r18
-  (2.1 million markers) came from `extract_parasitics` in the same session, which rewrites every
-  wire and drops the router's patches. Without it, a trial of the second stepping's buffering step
-  on r18 (438 cells, 778 nets, the router's first pass only, 4 threads) took 40 minutes and 29.9 GB,
-  and left 2,852 markers and 181 pins over 75 ps. The flow therefore repairs with margins before
-  detailed route, and the step runs only when Vt swaps leave a miss.
+- Adding buffers after detailed route is slow: each incremental route of the second stepping takes
+  about 40 minutes and 30 to 32 GB, because the router's first pass walks the whole die however few
+  nets changed, so nothing else large can run beside it. Each round's reroute also moves the
+  coupling of nets beside it, and nets near 75 ps that nobody touched crossed the limit (run r20).
+  An extraction in the same session as the router rewrites every wire and drops the router's
+  patches (the 2.1 million markers of run r18), so the step reads its extraction from a file.
 - The SRAM clock taps are chosen at the clock tree, and the registers' arrivals grow more than the
   taps' through repair and routing. After the Vt trim the SRAMs stand 56 to 103 ps ahead of the
   registers that drive them (run r19), against the plan's 40 to 60 ps, and the chains have no slower
   Vt left. Choosing the taps again after global route failed in the global router and the
   parasitics estimate (run r19).
 - The mean clock insertion at SS rose from 359.5 ps (r18) to 392.9 ps (r19) against the plan's
-  about 300 ps.
+  about 300 ps. Run r20 traced it: the root stands at the centre of its sinks, 154 um from the
+  clock pin on the south edge, and the trunk between them, with three BUFx6f repeaters from the
+  tree builder's net repair, takes 162 ps before the root. A new trunk needs a new clock tree, and
+  was not run.
 - Global placement packs the logic into the west and north (target density 0.60), and the east half
   under the ring stays empty. Spreading it at 0.45 cost 240 ps of WNS at placement (run r17).
 - Four mutants of the control draw cannot be seen at any port. Without the walker's early frame pop
@@ -213,7 +220,7 @@ placed database. It takes about 20 minutes.
 | `make figures` | SLVT share, hold-buffer area, utilization, clock insertion, skew and transition, SRAM clock lead, and the ECO's sizes |
 | `make idle-power` | Idle against full-load standard-cell power from the workload run's two windows (Verilator, OpenSTA) |
 | `make sources` | Writes the IR feed points from the final M7 straps and fails if they changed |
-| `make eco` | The second stepping: Vt swaps on a copy of the routed database with the second stepping's constraints, buffering and an incremental route where misses are left, fill and GDS |
+| `make eco` | The second stepping: Vt swaps on a copy of the routed database with the second stepping's constraints, three rounds of buffering and incremental route where misses are left, fill and GDS |
 | `make eco-changes` | Added and moved instances of the second stepping against the base (at most 2% and 5%) |
 | `make eco-signoff` | `signoff run signoff/cygnus_ser_eco.toml` and the change count |
 | `make views` | Hand-off views of both steppings in `build/views/` (database, GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, SDCs, pin order) |
