@@ -27,7 +27,7 @@ The first stepping's figures are from run r19: the RTL frozen at commit 55cac54 
 commit b2fe9cd, from the floorplan to GDS (synthesis as in run r18), then `signoff run --record`,
 measured by `signoff` unless the run column names a project check. The second stepping's are from
 run r20: the ECO scripts of commit 6f56a29 on r19's routed database, then `signoff run --record`.
-Later commits of release 1.0 change only the pending rows, the run records and the documents.
+Release 1.0 is the commit that carries this README; the commits after 6f56a29 change only the pending rows, the run records and the documents.
 `runs/signoff.csv` holds the first stepping's figures of r19 and the second stepping's of r20.
 The hand-off views of both steppings were built from these databases and pass their check.
 
