@@ -189,4 +189,7 @@ What was not run
 - No new clock trunk was tried; the clock insertion and the SRAM clock
   lead stay open as run r19 left them.
 - The ECO's rounds were not repeated from a clean build folder; each stage
-  ran once as recorded above.
+  ran once as recorded above. The third round was added after the second
+  had run, and the second round's output, written as ``8_repair.odb``, was
+  copied to its new name ``8_eco_2.odb`` rather than made again from the
+  same inputs.
