@@ -223,10 +223,16 @@ idle-power: $(FINAL)
 	checks/idle_power.sh
 
 # Every check runs, the second stepping's too, and the target fails if any of them failed. A release
-# run records its figures with SIGNOFF_ARGS=--record.
+# run records its figures with SIGNOFF_ARGS=--record. The first stepping's checks need only its GDS and
+# the second stepping only its routed database, so the two branches run side by side (-j2), and -k
+# keeps one going when the other fails.
 SIGNOFF_ARGS ?=
 
-signoff: $(GDS)
+signoff:
+	$(MAKE) --no-print-directory -k -j2 --output-sync=target signoff-base eco-signoff
+
+.PHONY: signoff-base
+signoff-base: $(GDS)
 	status=0; \
 	$(MAKE) --no-print-directory sources || status=1; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN) || status=1; \
@@ -234,7 +240,6 @@ signoff: $(GDS)
 	checks/scan_shift.sh || status=1; \
 	$(MAKE) --no-print-directory figures || status=1; \
 	checks/idle_power.sh || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 clean:

@@ -254,7 +254,7 @@ placed database. It takes about 20 minutes.
 | `make eco-changes` | Added and moved instances of the second stepping against the base (at most 2% and 5%) |
 | `make eco-signoff` | `signoff run signoff/cygnus_ser_eco.toml` and the change count |
 | `make views` | Hand-off views of both steppings in `build/views/` (database, GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, SDCs, pin order). It builds a missing final database first |
-| `make signoff` | Builds the first stepping to GDS, checks the feed points (`make sources`), runs `signoff` on it and the project's own checks, then builds the second stepping (three incremental routes of about 40 minutes and 30 GB each) and runs `signoff` and the change count on it. `SIGNOFF_ARGS=--record` records the figures |
+| `make signoff` | Builds the first stepping to GDS, then runs two branches side by side (`make -k -j2 signoff-base eco-signoff`): `signoff-base` checks the feed points (`make sources`) and runs `signoff` and the project's own checks on the first stepping; `eco-signoff` builds the second stepping from the routed database (three incremental routes of about 40 minutes and 30 GB each) and runs `signoff` and the change count on it. Each branch runs all its checks, and the target fails if any failed. `SIGNOFF_ARGS=--record` records the figures |
 
 `build/` holds every result and is not committed. Each stage reruns only when the content of its
 inputs changes. The documents are in `doc/`: the plan, the interface note, the design review and
