@@ -24,6 +24,8 @@ The scalar workload reads 1,024 fields from two lines and reloads a
 presence word every 64 fields. With two lines every reload evicts a field
 line, and with three some still do. Only 4 meets the goal of 950, and 2
 saves under 6% of the cells, so ``LINE_COUNT`` stays at 4 and the planned
-size is corrected to about 65,000 cells (64,977 in r08). The plan asks that the scalar
-figure hold at every value from 2 to 6. It does not hold at 2 or 3, and this
-stands as an open item.
+size is corrected to about 65,000 cells (64,977 in r08). The plan, Size,
+asks that the scalar figure hold at the chosen value, not at every
+value from 2 to 6; it holds at 4, so nothing stays open here. (An earlier
+version of this record read the range as a bar at every value and listed 2
+and 3 as open.)
