@@ -7,10 +7,9 @@ commit ddb1201 with an empty build folder, then::
    make signoff SIGNOFF_ARGS=--record
    make views
 
-It started at 22:29 UTC. The whole run takes about eight hours on this
-machine (three incremental routes of the second stepping among them), so
-this record gives what it had reached when it was written, and is to be
-completed. A first start on commit f6cff8a was stopped in global route after
+It started at 22:29 UTC. It was expected to take about eight hours there
+(three incremental routes of the second stepping among them), and it did
+not end (below). A first start on commit f6cff8a was stopped in global route after
 37 minutes, when the comment corrections of commit 64273de and the dropped
 argument of commit ddb1201 went in, so that the run builds the release's
 own stage inputs.
@@ -60,9 +59,13 @@ is not applicable in a clone that has no locked copy beside it, where r19
 passed it. The figures check failed as in r19, on 13 of the 16 SRAM clock
 leads (56 to 103 ps against 40 to 60 ps), which stand in ``signoff/pending``.
 
-Not yet seen
+How it ended
 ------------
 
-At the time of writing the second stepping was being built. Its sign-off,
-the change count and ``make views`` of both steppings had not run, so one
-``make signoff`` from a clean checkout has not yet been seen to end.
+The session that started r22 ended while the second stepping's first
+incremental route was running, and its end stopped the run. The build
+folder did not survive: the next session's machine was new, with an empty
+cache, so r22 could not be resumed. Its second stepping, that stepping's
+sign-off and change count, and ``make views`` never ran, and no figure of
+r22 beyond those above exists. Run r23 repeats the release run from a new
+clean checkout (``runs/r23_release.rst``).

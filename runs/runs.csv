@@ -22,4 +22,4 @@ r19,b2fe9cd (RTL 55cac54),4,sign-off,65001,10.0,0.0,10.1,0,0,11442,frame SRAMs a
 r19-eco,2eec201,4,sign-off,,9.8,,5.1,,0,11444,second stepping on r19: 65 Vt swaps then 25 buffers on 41 nets; incremental route alone 40 min at 30 GB with no marker; signoff: 11 pins over 75 ps at SS (worst 120.0 ps on a new BUFx2 net); hold +5.1 ps; 0.030% added; not signed off
 r20-eco,6f56a29 (base r19),4,sign-off,,8.3,,3.8,,0,11447,second stepping in three rounds on fresh extractions: 33/4/1 pins over 75 ps at each start; 26/4/2 buffers; each incremental route 0 markers; 32 added (0.039%) and 0 moved; SIGNOFF PASS
 r21,b2fe9cd (r19 tree stage),4,clock tree,,,,,,,,trunk trial by runs/r21_clock_trunk.tcl: mean core_clk insertion 367.1 ps as built and 341.8 ps with one BUFx12f trunk driver halfway (placement estimate; late; SS); not taken into the flow
-r22,ddb1201,4,sign-off,65001,10.0,0.0,10.1,0,0,11442,release run from a clean checkout: first stepping equal to r19 (DEF and netlist byte for byte; GDS apart from header dates); SIGNOFF PASS and project checks as r19; second stepping and views still running when recorded
+r22,ddb1201,4,sign-off,65001,10.0,0.0,10.1,0,0,11442,release run from a clean checkout: first stepping equal to r19 (DEF and netlist byte for byte; GDS apart from header dates); SIGNOFF PASS and project checks as r19; stopped by the session end in the second stepping; build folder lost with the machine; repeated as r23
