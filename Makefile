@@ -42,11 +42,13 @@ gds: $(GDS)
 
 # STAMPS
 # A stage runs again only when the content of its inputs changes, not their dates.
+# Each write goes through a temporary file of its own and a rename, so that the nested runs inside
+# make signoff, which only check the first stepping's stamps, never see a stamp half written.
 define stamp
 @mkdir -p $(@D)
-@sha256sum $(1) > $@.new
-@echo '$(2)' >> $@.new
-@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+@tmp=$@.new.$$$$; \
+if sha256sum $(1) > $$tmp && echo '$(2)' >> $$tmp; then :; else rm -f $$tmp; exit 1; fi; \
+if cmp -s $$tmp $@; then rm $$tmp; else mv $$tmp $@; fi
 endef
 
 $(BUILD)/stamps/synth: FORCE

@@ -210,8 +210,12 @@ checks or by reasoning, and are not fixed.
 - The idle-power check takes the SRAMs' read data at zero activity, and its check that the SPEF is
   newer than the database compares file dates only.
 - The scan shift check reads only a flat netlist, and the SRAMs are empty models there.
-- Two `make` runs on one build folder race on the stamps and can start synthesis again. Run one at
-  a time.
+- Two `make` runs started side by side on one build folder can each find a stage out of date and
+  build it at once. Run one at a time. Within one `make signoff` the two branches share the build
+  folder safely: they build different stages, their nested runs only check the first stepping's
+  stamps, and each stamp is written through a temporary file of its own and a rename (earlier
+  the temporary name was shared, and two runs could leave a stamp half written and start
+  synthesis again).
 
 ## Using the repository
 
