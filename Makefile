@@ -225,19 +225,25 @@ idle-power: $(FINAL)
 	checks/idle_power.sh
 
 # Every check runs, the second stepping's too, and the target fails if any of them failed. A release
-# run records its figures with SIGNOFF_ARGS=--record. The first stepping's checks need only its GDS and
-# the second stepping only its routed database, so the two branches run side by side (-j2), and -k
-# keeps one going when the other fails.
+# run records its figures with SIGNOFF_ARGS=--record. The first stepping's signoff run goes first on
+# its own: it took about 17 GB at its peak in run r23, and beside the second stepping's incremental
+# route (about 32 GB) it overruns the machine's 47 GB (r23 had to pause the route for it). The
+# project's own checks on the first stepping (under 4 GB in r23) then run beside the second
+# stepping's build and sign-off (-j2), and -k keeps one branch going when the other fails.
 SIGNOFF_ARGS ?=
 
-signoff:
-	$(MAKE) --no-print-directory -k -j2 --output-sync=target signoff-base eco-signoff
-
-.PHONY: signoff-base
-signoff-base: $(GDS)
+signoff: $(GDS)
 	status=0; \
 	$(MAKE) --no-print-directory sources || status=1; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN) || status=1; \
+	$(MAKE) --no-print-directory -k -j2 --output-sync=target base-checks eco-signoff || status=1; \
+	exit $$status
+
+# The project's own checks on the first stepping. The figures and idle power read the SPEF of the
+# signoff run above.
+.PHONY: base-checks
+base-checks: $(FINAL)
+	status=0; \
 	checks/four_state.sh || status=1; \
 	checks/scan_shift.sh || status=1; \
 	$(MAKE) --no-print-directory figures || status=1; \

@@ -212,8 +212,8 @@ checks or by reasoning, and are not fixed.
 - The scan shift check reads only a flat netlist, and the SRAMs are empty models there.
 - Two `make` runs started side by side on one build folder can each find a stage out of date and
   build it at once. Run one at a time. Within one `make signoff` the two branches share the build
-  folder safely: they build different stages, their nested runs only check the first stepping's
-  stamps, and each stamp is written through a temporary file of its own and a rename (earlier
+  folder: they build different stages, their nested runs only check stamps that are already
+  written, and each stamp is written through a temporary file of its own and a rename (earlier
   the temporary name was shared, and two runs could leave a stamp half written and start
   synthesis again).
 
@@ -258,7 +258,7 @@ placed database. It takes about 20 minutes.
 | `make eco-changes` | Added and moved instances of the second stepping against the base (at most 2% and 5%) |
 | `make eco-signoff` | `signoff run signoff/cygnus_ser_eco.toml` and the change count |
 | `make views` | Hand-off views of both steppings in `build/views/` (database, GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, SDCs, pin order). It builds a missing final database first |
-| `make signoff` | Builds the first stepping to GDS, then runs two branches side by side (`make -k -j2 signoff-base eco-signoff`): `signoff-base` checks the feed points (`make sources`) and runs `signoff` and the project's own checks on the first stepping; `eco-signoff` builds the second stepping from the routed database (three incremental routes of about 40 minutes and 30 GB each) and runs `signoff` and the change count on it. Each branch runs all its checks, and the target fails if any failed. `SIGNOFF_ARGS=--record` records the figures |
+| `make signoff` | Builds the first stepping to GDS, checks the feed points (`make sources`) and runs `signoff` on it alone (about 17 GB at its peak, which does not fit beside an incremental route), then runs two branches side by side (`make -k -j2 base-checks eco-signoff`): `base-checks` runs the project's own checks on the first stepping, and `eco-signoff` builds the second stepping from the routed database (three incremental routes of about 40 minutes and 30 GB each) and runs `signoff` and the change count on it. Every check runs, and the target fails if any failed. `SIGNOFF_ARGS=--record` records the figures |
 
 `build/` holds every result and is not committed. Each stage reruns only when the content of its
 inputs changes. The documents are in `doc/`: the plan, the interface note, the design review and
