@@ -349,10 +349,11 @@ Each figure is the worse of the rising and falling values. The
 clock-to-output figures include the block's clock insertion, which is why
 they are far above a flop's own delay.
 
-The views of r15 took about four minutes in one job (16 s for the abstract
-and netlist, 34 s for the extraction and about a minute for each Liberty
-view) and two minutes with ``make -j3``. The logs of the r19 and r20 views
-do not record run times.
+In the release run r23, ``make views-base`` took 4 min 22 s in one job
+beside the second stepping's route (44 s for the extraction and about a
+minute for each Liberty view), and ``make views`` then built the second stepping's in 3 min 30 s, alone.
+The views of r15 took about four minutes in one job and two minutes with
+``make -j3``.
 
 Steppings
 ---------

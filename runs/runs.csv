@@ -23,3 +23,5 @@ r19-eco,2eec201,4,sign-off,,9.8,,5.1,,0,11444,second stepping on r19: 65 Vt swap
 r20-eco,6f56a29 (base r19),4,sign-off,,8.3,,3.8,,0,11447,second stepping in three rounds on fresh extractions: 33/4/1 pins over 75 ps at each start; 26/4/2 buffers; each incremental route 0 markers; 32 added (0.039%) and 0 moved; SIGNOFF PASS
 r21,b2fe9cd (r19 tree stage),4,clock tree,,,,,,,,trunk trial by runs/r21_clock_trunk.tcl: mean core_clk insertion 367.1 ps as built and 341.8 ps with one BUFx12f trunk driver halfway (placement estimate; late; SS); not taken into the flow
 r22,ddb1201,4,sign-off,65001,10.0,0.0,10.1,0,0,11442,release run from a clean checkout: first stepping equal to r19 (DEF and netlist byte for byte; GDS apart from header dates); SIGNOFF PASS and project checks as r19; stopped by the session end in the second stepping; build folder lost with the machine; repeated as r23
+r23,5d0fa96 (make gds on 4a667cc),4,sign-off,65001,10.0,0.0,10.1,0,0,11442,release run from a clean checkout on a new machine: every signoff figure equal to r19 (runs/signoff.csv unchanged by --record); SIGNOFF PASS; project checks as r19 (figures fail on SRAM leads); views pass; 5 h 2 min in all
+r23-eco,5d0fa96 (base r23),4,sign-off,,8.3,,3.8,,0,11447,second stepping built from r23's routed database in three rounds: 33/4/1 pins over 75 ps at each start; 26/4/2 buffers; 0 markers; SIGNOFF PASS; 32 added (0.039%) and 0 moved; every figure equal to r20; route paused 10 min for memory while the first stepping's signoff ran

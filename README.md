@@ -38,22 +38,30 @@ The first stepping's figures are from run r19: the RTL frozen at commit 55cac54 
 commit b2fe9cd, from the floorplan to GDS (synthesis as in run r18), then `signoff run --record`,
 measured by `signoff` unless the run column names a project check. The second stepping's are from
 run r20: the ECO scripts of commit 6f56a29 on r19's routed database, then `signoff run --record`.
-In r20 the second round's output was copied to the name that the third round reads, not built again
-with the same inputs (`runs/r20_eco.rst`).
-Release 1.0 is the latest commit that carries this README. Its stage inputs are those of commit
-ddb1201, which the release run r22 builds from a clean checkout with `make signoff
-SIGNOFF_ARGS=--record` and `make views` (about eight hours). At this commit r22 had rebuilt the
-first stepping equal to r19 (the final DEF and netlist byte for byte, the GDS apart from header
-dates) and `signoff` had passed it again with every project check as in r19, while the second
-stepping, its sign-off and the views were still running (`runs/r22_release.rst`). So one `make
-signoff` from a clean checkout has not yet been seen to end. The commits after 6f56a29 change the pending
-rows, the run records and the documents. They also make `make signoff` pass `SIGNOFF_ARGS` to both
-`signoff` runs (`--record` for a release run), give the ECO's second and third rounds one recipe with
-the same commands, correct comments in the flow scripts and constraints, and drop an unused argument
-of the SRAM tap choice. No command of any stage changed.
-`runs/signoff.csv` holds the first stepping's figures of r19 and the second stepping's of r20.
-The hand-off views of both steppings were built from these databases (`make views`, after r20) and
-pass their check.
+
+Release 1.0 is the latest commit that carries this README. No stage's command or input has changed
+since commit ddb1201. The release run r23 (`runs/r23_release.rst`) built it from a clean checkout
+with an empty build folder: `make gds` on commit 4a667cc, then `make signoff SIGNOFF_ARGS=--record`
+and the views on commit 5d0fa96 (the same stage inputs). The first stepping came out with every
+figure of r19: `--record` left `runs/signoff.csv` unchanged, the feed points are the committed
+ones, `signoff` gave SIGNOFF PASS (27 passed; `lock` is not applicable in a clone without the locked
+copy, which r19 passed), and the project checks gave what r19 gave, the figures check failing on
+the SRAM clock leads. The second stepping, built in three rounds with the same counts as r20 at every round, gave SIGNOFF PASS (28 passed, `lock` again not applicable) with every figure of r20 (`runs/signoff.csv` unchanged again) and 32 instances added (0.039%) and none moved by `make eco-changes`. `make signoff` ended with exit status 2 because the figures check failed on the SRAM clock leads, as in r19. The views of both steppings built in that checkout and pass their
+check. The first stepping took 2 h 11 min to GDS, and the whole run 5 h 2 min.
+
+In r23 the first stepping's `signoff` run and the second stepping's incremental route together
+needed more memory than the machine has, and the route was paused for ten minutes until the
+sign-off had ended. Commit 9792027 therefore runs the first stepping's `signoff` alone before the
+two branches; that order was checked with stubbed tools and has not been run end to end. The
+earlier release run r22 rebuilt the first stepping equal to r19, instance by instance, and a
+session's end stopped it in the second stepping (`runs/r22_release.rst`).
+
+The commits after 6f56a29 change the pending rows, the run records and the documents. They also
+make `make signoff` pass `SIGNOFF_ARGS` to both `signoff` runs and order its checks as above, write
+each stamp through a temporary file of its own, give the ECO's second and third rounds one recipe
+with the same commands, correct comments in the flow scripts and constraints, and drop an unused
+argument of the SRAM tap choice. No command of any stage changed. `runs/signoff.csv` holds the
+first stepping's figures of r19 and the second stepping's of r20, and run r23 reproduced both sets.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -121,7 +129,8 @@ the coupling of the nets beside it: in run r20 they added 26, 4 and 2 cells for 
 over 75 ps, and each incremental route ended with no marker. Within a round, changed and new nets
 are estimated from placement under the extraction, and a load that stays over the limit behind a
 driver within it gets a buffer halfway along its wire (`runs/r20_eco.rst`). Each round's detailed
-route takes about 40 minutes and 30 to 32 GB, so the step runs with the machine to itself.
+route takes about 40 minutes and 30 to 32 GB, so only the first stepping's small checks run beside
+it (`make signoff`).
 
 ## Project checks
 
