@@ -200,7 +200,7 @@ four-state:
 early: $(GLOBAL_PLACE)
 	signoff run signoff/$(DESIGN).toml --early $(GLOBAL_PLACE) --out build/signoff/early
 
-ci: model function four-state ci-flow early
+ci: model function four-state ci-flow early eco-route-test
 
 # The placement picture in runs/ comes from this target.
 picture: $(DETAIL_PLACE)

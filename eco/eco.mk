@@ -13,7 +13,7 @@ ECO_REPAIR := $(ECO_BUILD)/8_repair.odb
 ECO_FINAL := $(ECO_BUILD)/final/6_final.odb
 ECO_GDS := $(ECO_BUILD)/final/6_final.gds
 
-.PHONY: eco eco-changes eco-signoff
+.PHONY: eco eco-changes eco-signoff eco-route-test
 
 eco: $(ECO_GDS)
 
@@ -21,13 +21,13 @@ $(ECO_BUILD)/stamps/eco: FORCE | $(ROUTE_REPAIR)
 	$(call stamp,$(ROUTE_REPAIR) $(LOAD) $(SDC) $(ECO_SDC) eco/eco.tcl flow/scripts/view_extract.tcl flow/scripts/route_repair.tcl flow/scripts/sram_clock.tcl flow/scripts/clock_network.tcl)
 
 $(ECO_BUILD)/stamps/eco_route: FORCE | $(ECO_VT)
-	$(call stamp,$(ECO_VT) $(ECO_SPEF) $(LOAD) $(SDC) $(ECO_SDC) eco/eco_route.tcl flow/scripts/clock_network.tcl)
+	$(call stamp,$(ECO_VT) $(ECO_SPEF) $(LOAD) $(SDC) $(ECO_SDC) eco/eco_route.tcl eco/eco_access.tcl eco/pin_access.tcl flow/scripts/clock_network.tcl)
 
 $(ECO_BUILD)/stamps/eco_route_2: FORCE | $(ECO_ROUND_1)
-	$(call stamp,$(ECO_ROUND_1) $(LOAD) $(SDC) $(ECO_SDC) eco/eco_route.tcl flow/scripts/clock_network.tcl flow/scripts/view_extract.tcl)
+	$(call stamp,$(ECO_ROUND_1) $(LOAD) $(SDC) $(ECO_SDC) eco/eco_route.tcl eco/eco_access.tcl eco/pin_access.tcl flow/scripts/clock_network.tcl flow/scripts/view_extract.tcl)
 
 $(ECO_BUILD)/stamps/eco_route_3: FORCE | $(ECO_ROUND_2)
-	$(call stamp,$(ECO_ROUND_2) $(LOAD) $(SDC) $(ECO_SDC) eco/eco_route.tcl flow/scripts/clock_network.tcl flow/scripts/view_extract.tcl)
+	$(call stamp,$(ECO_ROUND_2) $(LOAD) $(SDC) $(ECO_SDC) eco/eco_route.tcl eco/eco_access.tcl eco/pin_access.tcl flow/scripts/clock_network.tcl flow/scripts/view_extract.tcl)
 
 $(ECO_BUILD)/stamps/final: FORCE | $(ECO_REPAIR)
 	$(call stamp,$(ECO_REPAIR) $(LOAD) flow/scripts/finish.tcl)
@@ -42,12 +42,11 @@ $(ECO_VT): $(ECO_BUILD)/stamps/eco
 	ECO_BASE=$(BUILD) FLOW_BUILD=$(ECO_BUILD) \
 	  $(OPENROAD) -log $(ECO_BUILD)/logs/8_eco.log eco/eco.tcl
 
-# Buffers and sizes what the Vt swaps left, and routes the changed nets. The router takes eight
-# threads of its own, and reads its log for the pin named by DRT-1231. Each incremental route needs
-# about 30 GB: nothing else large may run beside it.
+# Buffers and sizes what the Vt swaps left, and routes the changed nets. The router's pin access
+# runs first in a session of its own (about 4 minutes, under 1 GB). The router takes eight threads,
+# and each incremental route needs about 30 GB: nothing else large may run beside it.
 $(ECO_ROUND_1): $(ECO_BUILD)/stamps/eco_route
 	FLOW_BUILD=$(ECO_BUILD) ECO_ROUTE_OUTPUT=$@ ECO_ROUTE_REPORTS=$(ECO_BUILD)/reports/round_1 \
-	  ECO_ROUTE_LOG=$(ECO_BUILD)/logs/8_eco_route_1.log \
 	  $(OPENROAD) -log $(ECO_BUILD)/logs/8_eco_route_1.log eco/eco_route.tcl
 
 # Each later round sees the round before's buffers with their routed wires. Rerouting moves the
@@ -59,7 +58,7 @@ define eco_round
 	  $(OPENROAD) -log $(ECO_BUILD)/logs/8_extract_$(1).log flow/scripts/view_extract.tcl
 	FLOW_BUILD=$(ECO_BUILD) ECO_ROUTE_INPUT=$(ECO_BUILD)/8_eco_$(1).odb \
 	  ECO_ROUTE_SPEF=$(ECO_BUILD)/reports/eco_$(1).spef ECO_ROUTE_OUTPUT=$@ \
-	  ECO_ROUTE_REPORTS=$(ECO_BUILD)/reports/round_$(2) ECO_ROUTE_LOG=$(ECO_BUILD)/logs/8_eco_route_$(2).log \
+	  ECO_ROUTE_REPORTS=$(ECO_BUILD)/reports/round_$(2) \
 	  $(OPENROAD) -log $(ECO_BUILD)/logs/8_eco_route_$(2).log eco/eco_route.tcl
 endef
 
@@ -76,6 +75,12 @@ $(ECO_GDS): $(ECO_BUILD)/stamps/gds
 	$(call stream_gds,$(ECO_BUILD))
 
 # CHECKS
+# The route retry and the pin access check, on a small routed block of their own.
+eco-route-test:
+	@mkdir -p $(ECO_BUILD)/route_test
+	RETRY_WORK=$(ECO_BUILD)/route_test timeout 600 $(OPENROAD) -log $(ECO_BUILD)/route_test/route_retry.log \
+	  tests/eco_route/route_retry.tcl
+
 eco-changes: $(ECO_FINAL)
 	ECO_BASE_ODB=$(FINAL) ECO_ODB=$(ECO_FINAL) ECO_CHANGES_OUT=$(ECO_BUILD)/reports/eco_changes.txt \
 	  timeout 600 $(OPENROAD) -log $(ECO_BUILD)/logs/eco_changes.log checks/eco_changes.tcl

@@ -1,5 +1,6 @@
 set flow_corners {SS FF}
 source flow/scripts/load.tcl
+source eco/eco_access.tcl
 
 # The Vt step leaves what needs a buffer. This step buffers and sizes on the routed database and
 # routes only the nets it changed.
@@ -8,8 +9,7 @@ set route_output $build/8_repair.odb
 set route_sdc eco/cygnus_ser_eco_func.sdc
 set route_spef $build/reports/route_repair.spef
 set route_reports $build/reports
-set route_log ""
-foreach {name variable} {ECO_ROUTE_INPUT route_input ECO_ROUTE_OUTPUT route_output ECO_ROUTE_SDC route_sdc ECO_ROUTE_SPEF route_spef ECO_ROUTE_REPORTS route_reports ECO_ROUTE_LOG route_log} {
+foreach {name variable} {ECO_ROUTE_INPUT route_input ECO_ROUTE_OUTPUT route_output ECO_ROUTE_SDC route_sdc ECO_ROUTE_SPEF route_spef ECO_ROUTE_REPORTS route_reports} {
   if {[info exists ::env($name)]} {
     set $variable $::env($name)
   }
@@ -169,6 +169,61 @@ foreach inst $held {
 }
 check_placement -verbose
 
+# PIN ACCESS
+# A pin that the router finds without an access point stops the route (DRT-1231), which on
+# another machine's first stepping happened 16 minutes in. The router's pin access therefore runs
+# on the legalized database first. A new or resized cell within two sites of such a pin is given
+# two sites of padding and legalized again, and the pin's net loses its wire, so that the router
+# finds its access afresh.
+set placed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start_cells $name]
+      || [footprint [lindex [dict get $start_cells $name] 0]] ne [footprint [[$inst getMaster] getName]]} {
+    lappend placed $inst
+  }
+}
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set access_odb $route_reports/eco_access.odb
+set blocked {}
+for {set pass 1} {$pass <= 3} {incr pass} {
+  write_db $access_odb
+  set blocked [blocked_pins $access_odb $route_reports/eco_access_$pass.txt]
+  puts "eco route: pin access pass $pass: [llength $blocked] pins without an access point"
+  set crowding {}
+  foreach pin $blocked {
+    set box [[[pin_iterm $block $pin] getInst] getBBox]
+    foreach inst $placed {
+      set other [$inst getBBox]
+      if {[$other yMin] < [$box yMax] && [$other yMax] > [$box yMin]
+          && [$other xMin] < [$box xMax] + 2 * $site_width && [$other xMax] > [$box xMin] - 2 * $site_width} {
+        dict set crowding [$inst getName] $inst
+      }
+    }
+  }
+  if {![dict size $crowding]} {
+    break
+  }
+  if {$pass == 3} {
+    error "eco route: [dict size $crowding] new or resized cells still crowd pins without access after padding"
+  }
+  puts "eco route: [dict size $crowding] new or resized cells padded and legalized again: [join [dict keys $crowding] {, }]"
+  set_placement_padding -instances [get_cells [lmap name [dict keys $crowding] {string map {[ \\[ ] \\]} $name}]] -left 2 -right 2
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $crowding [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+file delete $access_odb
+
 # CHANGED NETS
 # A net is routed again when a pin joined or left it, or when a cell on it was resized or moved.
 # Every other wire stays as the router left it.
@@ -206,6 +261,10 @@ foreach net [$block getNets] {
     dict set changed_nets $name $net
   }
 }
+foreach pin $blocked {
+  set net [[pin_iterm $block $pin] getNet]
+  dict set changed_nets [$net getName] $net
+}
 set clock_changes [llength [lmap name [dict keys $changed_nets] {expr {[dict exists $clock_nets $name] ? $name : [continue]}}]]
 puts "eco route: $added cells added, $resized resized, $moved moved, [dict size $changed_nets] nets to route"
 if {$clock_changes} {
@@ -233,31 +292,8 @@ global_connect
 # the same session rewrites every wire and drops the router's patches, and the router then finds
 # violations all over the die (2.1 million markers on r18).
 set_thread_count 8
-set route_drc $route_reports/eco_route_drc.rpt
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $route_drc -droute_end_iter 12 -or_seed 42 -verbose 1} message]} {
-    break
-  }
-  # A pin beside a new cell can lose its last access point (DRT-1231). Its net is then routed
-  # again as well.
-  set pin_name ""
-  if {$route_log ne "" && [file readable $route_log]} {
-    set channel [open $route_log]
-    foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} [read $channel]] {
-      set pin_name $pin
-    }
-    close $channel
-  }
-  if {$attempt == 3 || $pin_name eq "" || ![regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term_name]} {
-    error "eco route: detailed route failed: $message"
-  }
-  set iterm [[$block findInst [string map {\\ {}} $inst_name]] findITerm $term_name]
-  set net [$iterm getNet]
-  puts "eco route: $pin_name has no access point, net [$net getName] is routed again"
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+set attempts [route_with_retry $block 3 -output_drc $route_reports/eco_route_drc.rpt -droute_end_iter 12 -or_seed 42 -verbose 1]
+puts "eco route: detailed route done in $attempts attempts"
 
 unset_dont_touch [dict values $clock_nets]
 unset_dont_touch [dict values $clock_cells]
