@@ -80,11 +80,13 @@ fabric switch must reset its side of both interfaces with it. Outstanding
 transactions are dropped at both ends, and the job in flight gets no
 completion. The job queue manager must treat that job as lost.
 
-The block contains its own clock trees. The top's tree must balance its
-registers against the insertion delay that the Liberty views give from each
-clock pin. That delay is measured with an ideal edge at the pin, because the
-top drives the pin from its own tree. The minimum is the earlier of the
-rising and falling paths, and the maximum the later.
+The block contains its own clock trees. The Liberty views give the spread of
+their insertion delay from each clock pin, measured with an ideal edge at the
+pin, because the top drives the pin from its own tree. The minimum is the
+earlier of the rising and falling paths, and the maximum the later. The top
+does not balance its registers to either end of this spread but to the mean
+register arrival, as Clock arrival and alignment describes. The views of run
+r23 give the same figures as those of r19 and r20.
 
 .. list-table::
    :header-rows: 1
@@ -165,13 +167,392 @@ top owns the rest of each cycle.
      - south
      - ``cfg_clk``
      - 5 ns
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - south
+     - ``core_clk``
+     - 500 ps
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - south
+     - ``cfg_clk``
+     - 5 ns
    * - ``scan_*`` (``shift``)
      - south
      - both, 10 ns
      - 5 ns
 
-Every input is specified with a ``BUFx2_ASAP7_75t_R`` driver, and every
-output with a 5 fF load.
+The minimum input and output delays are 0 ps. Every input is specified with
+a ``BUFx2_ASAP7_75t_R`` driver, and every output with a 5 fF load.
+
+Clock arrival and alignment
+---------------------------
+
+The constraints of both steppings refer every port delay to the mean clock
+arrival at the block's registers (``at_mean_arrival``). ``signoff help
+timing`` states only that the budgets count from "the mean clock arrival at
+the registers". We measured what that mean is on the routed databases of run
+r23, with the sign-off SPEF and one corner a session. It is the mean, over
+every register clock pin of the clock, of the midpoint between the early and
+the late arrival at the register's active edge, with the constraints' BUFx2
+at the clock port and their 5% derates. The SRAMs' clock pins and the clock
+gates are not in it. That is 12,425 registers for ``core_clk`` and 123 for
+``cfg_clk``, in both steppings. ``mean_clock_arrival`` gave the same figure
+as the ``clock_arrival`` figures of ``signoff``'s report of run r23, to
+0.01 ps at every corner.
+
+The top drives the pin from its own tree, so the figure that the top adds to
+its arrival at the pin is the same mean measured from the pin with an ideal
+edge, as the Liberty views are. The BUFx2 of the constraints adds 8.5 ps at
+SS, about half of it at the pin and half in the slower edge. The means in
+``func`` are as follows (run r23).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Stepping
+     - Measured
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``
+     - first
+     - with the BUFx2, as the SDC
+     - 365.8 ps
+     - 276.1 ps
+     - 227.7 ps
+   * - ``core_clk``
+     - first
+     - from the pin
+     - 357.2 ps
+     - 270.4 ps
+     - 223.8 ps
+   * - ``core_clk``
+     - first
+     - late and derated, as ``make figures``
+     - 392.9 ps
+     - 295.9 ps
+     - 243.6 ps
+   * - ``core_clk``
+     - second
+     - with the BUFx2, as the SDC
+     - 365.1 ps
+     - 275.3 ps
+     - 226.8 ps
+   * - ``core_clk``
+     - second
+     - from the pin
+     - 356.5 ps
+     - 269.6 ps
+     - 222.9 ps
+   * - ``core_clk``
+     - second
+     - late and derated, as ``make figures``
+     - 392.1 ps
+     - 295.0 ps
+     - 242.5 ps
+   * - ``cfg_clk``
+     - first
+     - with the BUFx2, as the SDC
+     - 90.3 ps
+     - 69.9 ps
+     - 59.4 ps
+   * - ``cfg_clk``
+     - first
+     - from the pin
+     - 81.8 ps
+     - 64.3 ps
+     - 55.5 ps
+   * - ``cfg_clk``
+     - first
+     - late and derated, as ``make figures``
+     - 98.3 ps
+     - 75.7 ps
+     - 64.2 ps
+   * - ``cfg_clk``
+     - second
+     - with the BUFx2, as the SDC
+     - 90.2 ps
+     - 69.8 ps
+     - 59.3 ps
+   * - ``cfg_clk``
+     - second
+     - from the pin
+     - 81.7 ps
+     - 64.2 ps
+     - 55.4 ps
+   * - ``cfg_clk``
+     - second
+     - late and derated, as ``make figures``
+     - 98.1 ps
+     - 75.6 ps
+     - 64.1 ps
+
+The first and the third row of each clock and stepping are taken over the
+same registers: the first takes the midpoint of each register's early and
+late arrival, and the third, which ``make figures`` reports, the late
+arrival alone. The first stepping's 365.8 and 392.9 ps at SS equal the
+figures of run r19. The other figures were not recorded for r19 and r20. Taken over the port registers
+alone (the 3,762 ``core_clk`` and 116 ``cfg_clk`` registers that a port
+reaches through logic), the mean is at most 1.0 ps lower at any corner, so
+the choice between all registers and port registers hardly moves the
+reference.
+
+Note that the SDC does not count from the mean itself. ``at_mean_arrival``
+names the register nearest the mean at every corner
+(``shifter.staged_data[131]`` at SS in the first stepping), and the timer
+counts a ``-max`` delay from that register's late arrival and a ``-min``
+delay from its early arrival, 27.0 ps after and before the mean at SS and
+16.3 ps at FF (27.1 and 16.0 ps in the second stepping). Sign-off therefore timed the inputs that much harder than the
+mean and the outputs that much easier. The flat timing below counts from the
+mean itself.
+
+Alignment rule
+~~~~~~~~~~~~~~
+
+The top must clock the fabric's registers on each interface at its own
+arrival at the block's clock pin plus the mean from the pin in the table
+above, at every corner, and count the port budgets from that edge. For
+example, at SS in the first stepping, a ``core_clk`` edge that reaches the
+block's pin at time T must reach the fabric's AXI and job registers at
+T + 357.2 ps, and an AXI input may then reach the block's pin 450 ps after
+T + 357.2 ps.
+
+The fabric's edge may stray from that point by the window below before a
+port path of the routed block fails. Each limit is the worst port slack with
+the budgets counted from the mean, 5% derates and the block's uncertainties
+(30 ps setup, 5 ps hold in the first stepping and 10 ps in the second),
+taken from the flat timing below. An edge that is late takes slack from the
+input setup and output hold checks, and an early one from input hold and
+output setup. Skew among the fabric's own registers must come out of the
+window too. The window of run r23 is as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Stepping
+     - SS, early / late
+     - FF, early / late
+   * - ``core_clk``
+     - first
+     - 13.3 / 50.9 ps
+     - 30.7 / 37.6 ps
+   * - ``core_clk``
+     - second
+     - 13.7 / 51.3 ps
+     - 26.6 / 32.9 ps
+   * - ``cfg_clk``
+     - first
+     - 43.1 / 107.7 ps
+     - 21.0 / 47.7 ps
+   * - ``cfg_clk``
+     - second
+     - 38.1 / 102.8 ps
+     - 16.1 / 42.7 ps
+
+The narrow early limit of ``core_clk`` at SS is the output setup of
+``scan_out[0]`` with its 500 ps budget. Without the scan ports it is 44.9 ps
+(``job_ready``) in the first stepping and 43.0 ps in the second. The late
+limit of ``core_clk`` at SS is the setup of ``m_axi_wready``, and the other
+late limits are the hold of ``m_axi_wdata[60]`` and ``reg_rdata[13]``. The
+other early limits are the hold of ``job_data[106]`` (first stepping, FF),
+``scan_in[7]`` (second stepping, FF) and ``reg_wdata`` (``cfg_clk``).
+
+A top balanced to the maximum of the Liberty views (422.1 ps at SS) would
+clock the fabric 64.9 ps after the mean, beyond the window, and leave
+``m_axi_wready`` with -14.0 ps of setup. A top balanced to the minimum
+(260.1 ps, an SRAM clock pin) would clock it 97.2 ps early and fail the
+output setup of ``job_ready`` by 52.3 ps and of ``scan_out[0]`` by
+83.9 ps. We have no top-level run at TT, and its means are given for the
+top's typical analysis only.
+
+Top-level timing
+~~~~~~~~~~~~~~~~
+
+``make top-timing`` (``checks/top/top_timing.sh``) times a small top netlist,
+``cygnus_top``, whose ports are the block's pins, on each stepping's SS and FF
+Liberty views with ``sta``, one stepping and corner a session. The fabric's
+registers are virtual clocks whose latency is the mean from the pin, and the
+port budgets are input and output delays on them, with the block's
+uncertainties and 5 fF loads. Its SDC holds the means from the pin of the
+table above. The inputs get no driving cell, because the
+views' setup and hold arcs already count the BUFx2. The run fails on a
+missing view, on a view whose insertion differs from the one recorded with
+the means, on an unconstrained endpoint other than the two resets and the
+64 outputs that the block holds constant, on an unparsed report and on a
+negative slack. It was seen to fail on a budget 100 ps too large
+(``m_axi_wready``, -11.9 ps of setup at SS), on a missing Liberty view, on
+the second stepping's views under the first stepping's name and on
+constraints without the register port's budgets.
+
+The views do not show everything that the top needs. ``write_timing_model``
+sets the constraints' derates aside while it writes the model, so the arcs
+carry no derate. The insertion figures equal the underated arrivals from the
+pin to 0.01 ps at every corner, and the setup arc of ``m_axi_rdata[0]``
+equals its underated path. Each output also has only the late
+clock-to-output arc, which the timer takes for hold as well. We therefore
+also timed the routed block flat with the same budgets counted from the mean
+(a copy of each stepping's ``func`` SDC with the port delays on the virtual
+clocks, one corner a session, outside the project's checks). The window
+above rests on that run.
+
+Every port path meets setup and hold at SS and FF in both steppings on the
+views of run r23. The tables give the worst slack of each interface, inputs
+and outputs together, from the top-level run on the Liberty views and, in
+parentheses, from the flat run (run r23).
+
+.. list-table::
+   :header-rows: 1
+
+   * - First stepping
+     - SS setup
+     - SS hold
+     - FF setup
+     - FF hold
+   * - ``m_axi_*``
+     - 88.1 (50.9) ps
+     - 98.4 (73.2) ps
+     - 286.1 (272.4) ps
+     - 48.7 (33.7) ps
+   * - ``job_*``, ``cpl_*``
+     - 81.5 (44.9) ps
+     - 118.6 (92.5) ps
+     - 281.5 (259.1) ps
+     - 46.4 (30.7) ps
+   * - ``reg_*``
+     - 4,470.6 (4,441.7) ps
+     - 51.3 (43.1) ps
+     - 4,711.1 (4,695.7) ps
+     - 26.0 (21.0) ps
+   * - ``scan_*[7:0]``
+     - 46.8 (13.3) ps
+     - 104.6 (81.0) ps
+     - 246.7 (227.4) ps
+     - 47.0 (31.4) ps
+   * - ``scan_*[8]``
+     - 4,789.4 (4,781.8) ps
+     - 88.9 (78.4) ps
+     - 4,882.3 (4,878.1) ps
+     - 37.2 (31.5) ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Second stepping
+     - SS setup
+     - SS hold
+     - FF setup
+     - FF hold
+   * - ``m_axi_*``
+     - 88.5 (51.3) ps
+     - 93.9 (68.7) ps
+     - 285.8 (272.3) ps
+     - 43.7 (28.7) ps
+   * - ``job_*``, ``cpl_*``
+     - 79.6 (43.0) ps
+     - 114.5 (88.9) ps
+     - 279.8 (257.3) ps
+     - 43.2 (27.6) ps
+   * - ``reg_*``
+     - 4,471.1 (4,442.2) ps
+     - 46.3 (38.1) ps
+     - 4,711.6 (4,696.1) ps
+     - 21.0 (16.1) ps
+   * - ``scan_*[7:0]``
+     - 47.2 (13.7) ps
+     - 99.8 (76.3) ps
+     - 247.1 (227.8) ps
+     - 42.2 (26.6) ps
+   * - ``scan_*[8]``
+     - 4,789.5 (4,781.9) ps
+     - 84.0 (73.5) ps
+     - 4,882.4 (4,878.2) ps
+     - 32.2 (26.5) ps
+
+The Liberty views give up to 37 ps more setup slack than the flat run at SS
+and 23 ps at FF, and up to 58 ps more hold slack at SS and 31 ps at FF, the
+most on the outputs' hold. A top that times the block from its views must
+keep that much margin at the block's ports.
+
+Insertion figures
+~~~~~~~~~~~~~~~~~
+
+Three figures of the first stepping's ``core_clk`` insertion at SS are in
+use, and they measure different things:
+
+- 365.8 ps by ``signoff`` is the ``clock_latency_ns`` figure of its report,
+  the same as its ``clock_arrival_core_clk_func_SS_ns``. It is the mean of
+  the table above and is not among the figures that ``signoff run
+  --record`` keeps.
+- 392.9 ps by ``make figures`` is the mean of the late, derated arrival over
+  the same 12,425 registers, with the BUFx2.
+- 260.1 to 422.1 ps in the Liberty view are the earliest and the latest
+  arrival at any clock pin, SRAMs included, from the pin with an ideal edge
+  and without derates, over rising and falling edges.
+
+We took each difference apart in the sessions above (run r23, where 365.8
+and 392.9 ps equal r19's), with the derates set to 1.0 or the BUFx2 left off
+the clock port in turn. Each row below changes one thing and gives the
+figure that results.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``core_clk`` at SS, first stepping
+     - Change
+     - Result
+   * - Mean of the midpoints, with the BUFx2 and derates (``signoff``)
+     -
+     - 365.8 ps
+   * - No derate
+     - -0.4 ps
+     - 365.3 ps
+   * - The late arrival in place of the midpoint, which the kit's pin
+       capacitance ranges alone move
+     - +8.8 ps
+     - 374.2 ps
+   * - The 5% late derate (``make figures``)
+     - +18.7 ps
+     - 392.9 ps
+   * - No BUFx2 at the clock pin
+     - -9.7 ps
+     - 383.2 ps
+   * - No derate, as in the views
+     - -18.2 ps
+     - 365.0 ps
+   * - The latest register (``regs.hold_synchronizer.stage2``) in place of
+       the mean
+     - +39.6 ps
+     - 404.6 ps
+   * - Its falling edge in place of the rising one (Liberty maximum)
+     - +17.5 ps
+     - 422.1 ps
+   * - Mean of the midpoints, with the BUFx2 and derates (``signoff``)
+     -
+     - 365.8 ps
+   * - No BUFx2 at the clock pin
+     - -8.5 ps
+     - 357.2 ps
+   * - No derate
+     - -0.4 ps
+     - 356.8 ps
+   * - The early arrival in place of the midpoint
+     - -8.1 ps
+     - 348.7 ps
+   * - The earliest register (``shifter.stream_count[13]``) in place of the
+       mean
+     - -32.2 ps
+     - 316.5 ps
+   * - An SRAM clock pin (``ring.ring3.macro``) in place of a register
+       (Liberty minimum)
+     - -56.4 ps
+     - 260.1 ps
+
+Even with no derate the early and the late arrival differ by 17.7 ps on
+average, because the kit's cells give each input a capacitance range and the
+timer loads early paths with the lower end. Every register of the block is
+clocked on the rising edge, so the falling figure of the Liberty maximum
+belongs to no active edge.
 
 Scan and test
 -------------
@@ -228,6 +609,58 @@ rail's highest feed row.
    * - ``VSS``
      - 1.82% (12.7 mV)
      - 1.81% (12.7 mV)
+
+These drops are estimates. The current that they rest on adds the
+specification's macro powers (4 mW per ``fakeram_256x128``, 2.5 mW per
+``fakeram_256x64`` and 1.5 mW per other SRAM) to the power of the SRAMs'
+Liberty models, as the next section explains.
+
+SRAM estimates
+--------------
+
+The kit's SRAM macros have one abstract, typical view, which is read at
+every corner, and no drawn layout. Every figure that rests on them is
+therefore an estimate. Their timing carries a 10% derate in the
+constraints. The following figures rest on them (run r23 unless named).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First stepping
+     - Second stepping
+   * - Setup at SS into an SRAM (``frames.high_ram``, from ``walker.state[0]``)
+     - +54.0 ps
+     - +52.2 ps
+   * - Setup at SS out of an SRAM (``walker.descriptor_bank[1]`` to ``walker.d_bad``)
+     - +24.2 ps
+     - +24.1 ps
+   * - Hold at FF into an SRAM (``ring.ring0``, from ``shifter.beat_bytes[41]``)
+     - +35.2 ps
+     - +30.2 ps
+   * - Hold at FF out of an SRAM (``ring.ring2`` to ``ring.fifo_data0[118]``)
+     - +142.3 ps
+     - +139.0 ps
+   * - Power in the load window, TT
+     - 115.8 mW
+     - 115.8 mW
+   * - The SRAMs' share of it
+     - 87.6 mW (75.6%)
+     - 87.6 mW (75.6%)
+   * - Static IR drop, ``VDD`` / ``VSS`` (IR budget, runs r19 and r20)
+     - 1.60% / 1.82%
+     - 1.60% / 1.81%
+   * - Minimum ``core_clk`` insertion of the Liberty view, SS
+     - 260.1 ps
+     - 260.2 ps
+
+The slacks come from ``signoff``'s timing sessions of run r23 with the
+``func`` constraints, and we confirmed them in sessions of our own on the
+same databases and SPEF. The load-window power equals that of r19 and r20.
+Of the SRAMs' share, 45.6 mW is the power of their Liberty models and
+42.0 mW the specification's macro powers, which ``signoff`` adds to every
+instance. The minimum insertion is the arrival at an SRAM's clock pin,
+which depends on the pin capacitance of the model.
 
 Views
 -----
@@ -295,6 +728,19 @@ Note the following limits of the Liberty views:
   48.4 ps) over 455 arcs and hold rose by a median of 12.5 ps (at most
   38.7 ps) over 453 arcs. The top should therefore allow that much hold
   margin at the block's inputs.
+- The arcs carry no derate, and each output has only its late
+  clock-to-output arc, which a timer also takes for hold (see Top-level
+  timing for what that is worth).
+- No arc passes through an SRAM. In both steppings of run r23, no input port
+  reaches an SRAM pin through logic, and no SRAM output reaches an output
+  port. We traced the fanout of each input port and the fanin of each output
+  port, and from the other side the fanin of all 1,374 SRAM input pins and
+  the fanout of all 1,216 SRAM output pins. The 455 inputs with arcs end at
+  flops, at 13 clock-gate enables and at four logic-gate pins behind the
+  resets and ``m_axi_awready``, and the 514 outputs with arcs are driven
+  from flops only. The SRAMs enter the views only through the clock tree:
+  the minimum insertion of ``core_clk`` is the clock pin of
+  ``ring.ring3.macro``.
 - The supply pins appear as plain inputs without ``pg_pin`` groups.
 
 The views target fails if any check fails. The checks are:

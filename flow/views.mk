@@ -64,3 +64,9 @@ endef
 
 $(eval $(call stepping_views,$(DESIGN),$(VIEWS)/$(DESIGN),$(VIEW_FINAL_$(DESIGN)),$(word 1,$(VIEW_SDC_$(DESIGN))),$(word 2,$(VIEW_SDC_$(DESIGN)))))
 $(eval $(call stepping_views,$(DESIGN)_eco,$(VIEWS)/$(DESIGN)_eco,$(VIEW_FINAL_$(DESIGN)_eco),$(word 1,$(VIEW_SDC_$(DESIGN)_eco)),$(word 2,$(VIEW_SDC_$(DESIGN)_eco))))
+
+# Top-level timing of both steppings' views, with the fabric clocked by the alignment rule of the
+# integration notes. It reads the views as they stand and builds none of them.
+.PHONY: top-timing
+top-timing:
+	TOP_OUT=build/top checks/top/top_timing.sh $(VIEWS)/$(DESIGN) $(VIEWS)/$(DESIGN)_eco
