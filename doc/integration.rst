@@ -75,6 +75,10 @@ must stay asserted for the minimum lengths below.
    * - ``cfg_rst_n``
      - 16 ``cfg_clk`` cycles and 16 ``core_clk`` cycles
 
+The block's 30 ps of setup uncertainty allows 10 ps of period jitter on
+``core_clk`` at the block's pin. The rest is the jitter that the supply adds
+on the block's own tree (the plan, Clock uncertainty).
+
 ``core_rst_n`` is also the reset of the block's two AXI interfaces, so the
 fabric switch must reset its side of both interfaces with it. Outstanding
 transactions are dropped at both ends, and the job in flight gets no

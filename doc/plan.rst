@@ -295,11 +295,65 @@ and the planned size is corrected to about 65,000 cells.
 Clock tree
 ~~~~~~~~~~
 
-The tree is built for the plan's clock targets at SS: about 300 ps of
-insertion delay, a clock transition of at most 60 ps at every corner, and
-the port registers within 50 ps of the mean arrival, since the port budgets
-count from that mean. The figures below are placement estimates from the
-tree stage on the r15 placement.
+The block's clock requirements are the ones that sign-off judges: a clock
+transition of at most 60 ps at every corner, the port registers within
+50 ps of the mean arrival, since the port budgets count from that mean, and
+setup and hold at every register and SRAM pin in both modes. Two further
+figures are construction aims of the tree, reported by ``make figures`` and
+not judged:
+
+- a mean insertion of about 300 ps at SS, because the 5% derate is paid on
+  the part of every clock path that launch and capture do not share;
+- an SRAM clock lead of 40 to 60 ps over the registers that drive each
+  SRAM, because that lead meets the SRAMs' 50 ps input hold by skew without
+  giving away setup.
+
+What each aim protects is judged directly. The SRAM pins keep positive
+slack in both steppings with the lead chains' flavour derated 5% against
+the register branches' in both directions (``make margins``). The clock
+uncertainty budget (Timing budgets, Clock uncertainty) covers the
+supply-induced jitter of the as-built insertion, and the integration notes
+give the mean register arrival that the port budgets count from. The
+as-built figures are as follows (run r24, whose databases equal r19's and
+r20's).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Aim or limit
+     - First stepping
+     - Second stepping
+   * - Mean ``core_clk`` insertion at SS, ``make figures``
+     - about 300 ps
+     - 392.9 ps
+     - 392.1 ps
+   * - Mean ``core_clk`` arrival at SS, ``signoff``
+     - reported
+     - 365.8 ps
+     - 365.1 ps
+   * - SRAM clock lead at SS
+     - 40 to 60 ps
+     - 55.9 to 103.0 ps, 3 of 16 within
+     - 56.5 to 102.2 ps, 3 of 16 within
+   * - Worst SRAM pin slack, lead chains 5% slow or fast
+     - positive
+     - setup +19.6 ps, hold at FF +31.8 ps
+     - setup +19.5 ps, hold at FF +26.8 ps
+   * - Clock transition, ``signoff``
+     - at most 60 ps
+     - 45.4 ps
+     - 45.4 ps
+   * - Port register skew, ``signoff``
+     - within 50 ps of the mean
+     - 39.8 ps
+     - 41.6 ps
+
+The insertion is limited by the deepest gated branches and the trunk, as
+the paragraphs below describe, and the lead by the taps being chosen at the
+tree stage, before repair and routing move the registers' arrivals. The
+bullets below give the tree's construction, with placement estimates from
+the tree stage on the r15 placement.
 
 - Each clock port drives one BUFx4f at its pin, placed with the other port
   buffers after placement, so that the specified BUFx2 driver sees one small
@@ -335,7 +389,7 @@ their latest register, the trunk from the south pin to the root at the
 sinks' centre takes four stages, and every other branch is padded to match.
 One trunk driver halfway in place of the three repeaters took 25 ps off
 (run r21). About 300 ps would need three stages fewer on every branch, such
-as smaller gated domains for those three units, so the target stays open.
+as smaller gated domains for those three units, so the aim is not met.
 
 The SRAMs' clock pins are taken off before the tree is built, so that they
 do not get a macro tree of their own. Each is then hung on a tap of the
@@ -678,6 +732,69 @@ registers:
 Every AXI input and output therefore meets a register within one or two
 gates of its pin, and the ready outputs (``m_axi_rready``, ``job_ready``)
 come from registers or a single gate behind them.
+
+Clock uncertainty
+~~~~~~~~~~~~~~~~~
+
+The 30 ps of setup uncertainty covers the period jitter of the clock at the
+block's pin and the jitter that the supply adds on the block's own tree.
+Hold compares launch and capture on the same edge, so neither jitter enters
+the 5 ps (10 ps in the second stepping) of hold uncertainty. That margin is
+for the correlation of extraction and models, which the second stepping
+takes from the first lot.
+
+The supply adds jitter when it moves between two edges. A setup check loses
+when the supply rises between launch and capture, so that the capture edge
+crosses the tree faster than the launch edge did. The largest such step is
+the end of a job, when the unit gates close and the block's current falls
+from the load window to idle. We budget it as follows, at SS, with each
+assumption stated:
+
+- The whole step falls between two consecutive edges. In the RTL the units
+  go idle over several cycles as the job drains, so this is an upper bound.
+- The block's own grid releases the drop that the load window's current
+  causes along the clock path. The mean of VDD drop plus VSS rise over the
+  cells of each register's and SRAM's clock path is at most 9.9 mV (1.41% of
+  0.7 V, mean 5.6 mV), from ``signoff``'s static analysis of the TT load
+  window on run r23's first stepping. Idle current (8.3% of the standard
+  cells' load power) is not subtracted.
+- The chip's grid adds at most its 1% per rail above the block's pins
+  (integration notes, IR budget), and all of it is taken to move with the
+  block's step, so the supply across a cell moves by at most 3.4%.
+- The tree's buffers are SLVT, and the SRAMs' lead chains LVT. A chain of
+  BUFx12f or BUFx4f simulated with the kit's SS models (0.63 V, 100 C,
+  ngspice) slows by 0.86 to 0.94% per 1% of supply in SLVT and by 1.26 to
+  1.33% in LVT, and a drop in VSS acts as the same drop in VDD. At 3.4% the
+  simulated slowdown is 3.1 to 3.4% in SLVT and 4.6 to 4.8% in LVT.
+- The insertion is 392.9 ps (the late, derated mean of ``make figures``).
+  A path that is SLVT throughout moves by at most 13.2 ps, and one that is
+  LVT throughout by 18.9 ps, which bounds the SRAM paths with their LVT
+  chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setup uncertainty
+     - Register paths
+     - SRAM paths
+   * - Supply-induced jitter on the block's tree
+     - 13.2 ps
+     - 18.9 ps
+   * - Period jitter at the block's clock pin, allowed to the chip
+     - 10.0 ps
+     - 10.0 ps
+   * - Left
+     - 6.8 ps
+     - 1.1 ps
+   * - Total
+     - 30 ps
+     - 30 ps
+
+The chip's clock must therefore reach the block's pin with at most 10 ps of
+period jitter, which the integration notes state. At FF the insertion is
+243.6 ps and the same step moves an SLVT path by about 4.3 ps. The budget
+does not cover a dynamic droop deeper than the static drops above, such as
+a package resonance, which belongs to the chip's power delivery.
 
 Repair margins
 ~~~~~~~~~~~~~~
