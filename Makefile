@@ -256,3 +256,37 @@ clean:
 # THE SECOND STEPPING AND THE HAND-OFF VIEWS
 include eco/eco.mk
 include flow/views.mk
+
+# SRAM MARGINS
+# Each SRAM's slack in both steppings as signed off, with the lead chains 5% slow and 5% fast against
+# the register branches, and with the SRAM models scaled to the corner, from the signoff runs' SPEF.
+# A session is one case and corner (about 2.2 GB and under two minutes in run r23). The summary fails
+# on a slack that is not positive in the first three cases and lists the fourth.
+MARGINS_RUN ?= unnamed
+MARGIN_CASES := nominal chain_slow chain_fast sram_corner
+MARGIN_REPORTS := $(foreach stepping,$(BUILD) $(ECO_BUILD),$(foreach case,$(MARGIN_CASES),$(foreach corner,SS FF,\
+  build/margins/$(notdir $(stepping))/$(case)_$(corner).txt)))
+
+.PHONY: margins
+margins:
+	status=0; \
+	$(MAKE) --no-print-directory -k -j2 --output-sync=target $(MARGIN_REPORTS) || status=1; \
+	python3 checks/sram_margins.py summary --out build/margins/summary.txt --rst build/margins/summary.rst \
+	  $(MARGIN_REPORTS) || status=1; \
+	exit $$status
+
+# $(1) is the stepping's build folder and $(2) its functional SDC.
+define sram_margins
+	@mkdir -p $(@D)
+	name=$(basename $(@F)); \
+	MARGINS_ODB=$(1)/final/6_final.odb MARGINS_SDC=$(2) MARGINS_CORNER=$${name##*_} MARGINS_CASE=$${name%_*} \
+	  MARGINS_SPEF=build/signoff/$(notdir $(1))/parasitics/$${name##*_}.spef MARGINS_DESIGN=$(notdir $(1)) \
+	  MARGINS_FIGURES=$(wildcard $(1)/figures/figures.txt) MARGINS_RUN=$(MARGINS_RUN) MARGINS_OUT=$@ \
+	  $(OPENROAD) -log $(@D)/$$name.log checks/sram_margins.tcl
+endef
+
+build/margins/$(notdir $(BUILD))/%.txt: $(FINAL) FORCE
+	$(call sram_margins,$(BUILD),flow/constraints/$(DESIGN)_func.sdc)
+
+build/margins/$(notdir $(ECO_BUILD))/%.txt: $(ECO_FINAL) FORCE
+	$(call sram_margins,$(ECO_BUILD),$(firstword $(ECO_SDC)))
