@@ -290,3 +290,24 @@ build/margins/$(notdir $(BUILD))/%.txt: $(FINAL) FORCE
 
 build/margins/$(notdir $(ECO_BUILD))/%.txt: $(ECO_FINAL) FORCE
 	$(call sram_margins,$(ECO_BUILD),$(firstword $(ECO_SDC)))
+
+# CLOCK UNCERTAINTY BUDGET
+# Supply-induced jitter on every clock path of both steppings at SS: the kit's buffers simulated in
+# ngspice for a supply step, each path's cell delays from the signoff run's SPEF, and the step from
+# the signoff run's static IR analysis plus the chip's share (the plan, Clock uncertainty).
+.PHONY: clock-budget
+clock-budget: $(FINAL) $(ECO_FINAL)
+	@mkdir -p build/clock_budget
+	python3 checks/clock_budget/chain_decks.py --out build/clock_budget/rates.txt
+	status=0; \
+	for stepping in $(BUILD) $(ECO_BUILD); do \
+	  name=$$(basename $$stepping); \
+	  sdc=flow/constraints/$(DESIGN)_func.sdc; [ $$name = $(DESIGN) ] || sdc=$(firstword $(ECO_SDC)); \
+	  BUDGET_ODB=$$stepping/final/6_final.odb BUDGET_SDC=$$sdc BUDGET_SPEF=build/signoff/$$name/parasitics/SS.spef \
+	    BUDGET_OUT=build/clock_budget/$$name.paths.txt \
+	    $(OPENROAD) -log build/clock_budget/$$name.paths.log checks/clock_budget/clock_paths.tcl > /dev/null || status=1; \
+	  python3 checks/clock_budget/supply_budget.py --paths build/clock_budget/$$name.paths.txt \
+	    --rates build/clock_budget/rates.txt --ir build/signoff/$$name/ir > build/clock_budget/$$name.txt || status=1; \
+	  echo "$$name:"; cat build/clock_budget/$$name.txt; \
+	done; \
+	exit $$status

@@ -750,8 +750,8 @@ the end of a job, when the unit gates close and the block's current falls
 from the load window to idle. We budget it as follows, at SS, with each
 assumption stated:
 
-- The whole step falls between two consecutive edges. In the RTL the units
-  go idle over several cycles as the job drains, so this is an upper bound.
+- The whole step falls between two consecutive edges. How many cycles the
+  unit gates take to close was not measured, so this is taken as the bound.
 - The block's own grid releases the drop that the load window's current
   causes along the clock path. The mean of VDD drop plus VSS rise over the
   cells of each register's and SRAM's clock path is at most 9.9 mV (1.41% of
@@ -761,15 +761,22 @@ assumption stated:
 - The chip's grid adds at most its 1% per rail above the block's pins
   (integration notes, IR budget), and all of it is taken to move with the
   block's step, so the supply across a cell moves by at most 3.4%.
-- The tree's buffers are SLVT, and the SRAMs' lead chains LVT. A chain of
-  BUFx12f or BUFx4f simulated with the kit's SS models (0.63 V, 100 C,
-  ngspice) slows by 0.86 to 0.94% per 1% of supply in SLVT and by 1.26 to
-  1.33% in LVT, and a drop in VSS acts as the same drop in VDD. At 3.4% the
-  simulated slowdown is 3.1 to 3.4% in SLVT and 4.6 to 4.8% in LVT.
-- The insertion is 392.9 ps (the late, derated mean of ``make figures``).
-  A path that is SLVT throughout moves by at most 13.2 ps, and one that is
-  LVT throughout by 18.9 ps, which bounds the SRAM paths with their LVT
-  chains.
+- Each cell of a clock path slows by the fraction that the kit's SS models
+  give for a 3.5% step (ngspice, 0.63 V, 100 C, chains of BUFx4f and
+  BUFx12f, the larger of rise and fall): 3.5% in SLVT, 5.0% in LVT and
+  7.0% in RVT. The tree's buffers and gates are SLVT, the port buffer and
+  one trunk buffer LVT, and the SRAMs' 58 chain buffers RVT (BUFx12f). A
+  drop in VSS acts as the same drop in VDD. The clock gates were not
+  simulated and take the SLVT figure. Wire delay does not change.
+- The cell delays are those of every register's and SRAM's clock path at
+  SS with the sign-off SPEF (run r23's first stepping).
+
+``make clock-budget`` computes the budget for both steppings and fails when
+a path's jitter exceeds the 20 ps left after the chip's share below. The
+supply then moves the worst register path by 14.1 ps (mean 12.6 ps) and the
+worst SRAM path by 16.8 ps (``walker.descriptor_bank[7].ram.macro``, 170 ps
+of whose cell delay is in RVT chain buffers). A setup check loses at most
+the change of the longer of its launch and capture paths.
 
 .. list-table::
    :header-rows: 1
@@ -778,22 +785,22 @@ assumption stated:
      - Register paths
      - SRAM paths
    * - Supply-induced jitter on the block's tree
-     - 13.2 ps
-     - 18.9 ps
+     - 14.1 ps
+     - 16.8 ps
    * - Period jitter at the block's clock pin, allowed to the chip
      - 10.0 ps
      - 10.0 ps
    * - Left
-     - 6.8 ps
-     - 1.1 ps
+     - 5.9 ps
+     - 3.2 ps
    * - Total
      - 30 ps
      - 30 ps
 
 The chip's clock must therefore reach the block's pin with at most 10 ps of
-period jitter, which the integration notes state. At FF the insertion is
-243.6 ps and the same step moves an SLVT path by about 4.3 ps. The budget
-does not cover a dynamic droop deeper than the static drops above, such as
+period jitter, which the integration notes state. At FF the kit's cells are
+less sensitive (BUFx12f slows by 1.7% in SLVT and 3.0% in LVT for the same
+step), so SS bounds the budget. The budget does not cover a dynamic droop deeper than the static drops above, such as
 a package resonance, which belongs to the chip's power delivery.
 
 Repair margins
