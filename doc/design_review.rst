@@ -230,3 +230,71 @@ harness of the crossing (about 103,000 transfers at clock ratios from 1 to
      - Both exceptions and their reason are stated in the plan and the
        interface note.
      - none needed (documents only)
+
+Clock construction aims
+-----------------------
+
+The plan was changed to hold the block's clock to the requirements that
+sign-off judges and to report the mean insertion and the SRAM clock lead as
+construction aims of the tree. The change was reviewed by a reviewer who was
+given only the requirements, the plan and the figures. Each case below must
+hold for a tree that misses an aim, and the last column names the check and
+run that show it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 23
+     - The block's worst slacks do not show each SRAM. A lead of up to
+       103 ps could leave one SRAM's read data or input setup short at SS,
+       or its 50 ps input hold at FF and SS, while other paths set the
+       block's figures.
+     - serious
+     - ``make margins`` reports each SRAM's lead, its worst setup into the
+       inputs and out of the read data at SS, and its worst input hold at FF
+       and SS, in both steppings, in ``func`` with the sign-off SPEF. It
+       fails on a slack that is not positive. The worst are read setup
+       +24.1 ps (``walker.descriptor_bank[1]``) and input hold at FF
+       +30.2 ps (``ring.ring0``), both in the second stepping.
+     - ``make margins``, run r24
+   * - 24
+     - The lead chains are RVT and the register branches SLVT, and every
+       corner moves all flavours together. A shift of one flavour against
+       the other moves each SRAM's lead, and the second stepping's
+       +3.8 ps of hold at FF looked like an SRAM input.
+     - serious
+     - ``make margins`` derates the 58 chain buffers 5% slow and 5% fast
+       against the branches. Every SRAM pin stays positive in both
+       steppings: read setup +19.5 ps and input hold at FF +26.8 ps at
+       worst. The +3.8 ps is the scan input of
+       ``frames.context_tag[0][4]``, a register, not an SRAM pin.
+     - ``make margins``, run r24
+   * - 25
+     - The 30 ps of setup uncertainty was not shown to cover the jitter
+       that the supply adds on a clock path of about 390 ps, which is
+       largest when the unit gates switch after idle or at the end of a
+       job.
+     - moderate
+     - The plan's Clock uncertainty budget states each assumption and
+       leaves 10 ps for the chip's clock at the pin. ``make clock-budget``
+       gives at most 14.1 ps on a register path and 16.8 ps on an SRAM path
+       and fails above 20 ps.
+     - ``make clock-budget``, run r24
+   * - 26
+     - The port budgets count from the mean register arrival, but the
+       integration notes gave only the views' earliest and latest insertion.
+       A top balanced to either misses port paths (``m_axi_wready`` by
+       14.0 ps, ``job_ready`` by 52.3 ps).
+     - serious
+     - The integration notes give the mean arrival per clock, corner and
+       stepping, the registers it is taken over, the rule for aligning the
+       fabric's registers to it and the window the routed block allows.
+       ``make top-timing`` times a small top on both steppings' SS and FF
+       views with the budgets counted from that mean, and every port meets.
+     - ``make top-timing``, run r24
