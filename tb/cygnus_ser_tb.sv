@@ -6,7 +6,10 @@ module cygnus_ser_tb;
   localparam int JOB_CYCLES = 100_000;  // over ten times the longest job, held runs included
   localparam int REGISTER_TIMEOUT = 5_000;  // cfg_clk cycles, longer than any job
   localparam int OUTSTANDING_LIMIT = 16;
-  localparam int RESET_SLACK = 4;  // edges before a reset reaches the outputs
+  localparam int FALL_EDGES = 3;  // outputs low from this edge after a reset pin falls
+  localparam int RISE_EDGES = 4;  // until this edge after it rises
+  localparam int MEET_SPAN = 4;  // job offsets each side of the first edge with job_ready low
+  localparam int MEET_HOLD = 100;  // core cycles that a completion is held, over three cfg_clk cycles
   localparam int UNDER_JOB_FIRST = 12;  // core reset start after the queued job is taken, in cycles
   localparam int UNDER_JOB_LAST = 26;
   localparam int LONG_RESET_CYCLES = 200;
@@ -273,6 +276,99 @@ module cygnus_ser_tb;
     end
   end
 
+  // RESET WINDOWS
+  // Each pin change is logged and placed against the clock edges one edge later, once every event
+  // of its time step has run. An edge at the time of a fall is not after it, and an edge at the
+  // time of a rise counts as the first after it, so a tie can only shorten the checked window.
+  localparam int CORE = 0;
+  localparam int CFG = 1;
+  localparam int FREE = 0;
+  localparam int QUIET = 1;
+  localparam int FIRST = 2;  // the first cycle in which a transfer may complete
+
+  realtime pin_time [2][$];
+  bit pin_level [2][$];
+  bit pin_low [2] = '{1'b1, 1'b1};
+  int pin_edges [2] = '{0, 0};  // edges since the pin last changed
+  bit window_owed [2] = '{1'b0, 1'b0};  // low for FALL_EDGES edges, and the window not yet over
+  realtime last_edge [2] = '{-1.0, -1.0};
+  realtime judged_edge [2] = '{-1.0, -1.0};  // the edge that the sampled outputs follow
+  realtime quiet_from [2] = '{-1.0, -1.0};  // second edge after the last fall
+  realtime quiet_until [2] = '{-1.0, -1.0};  // last edge of the window, -1 while it lasts
+  int windows_ended [2] = '{0, 0};
+  int first_cycle_requests [2] = '{0, 0};
+  int first_cycle_raised [2] = '{0, 0};
+  int first_cycle_tables = 0;
+  bit job_valid_before = 1'b0;
+  bit reg_req_before = 1'b0;
+
+  always @(core_rst_n) begin
+    pin_time[CORE].push_back($realtime);
+    pin_level[CORE].push_back(core_rst_n);
+  end
+
+  always @(cfg_rst_n) begin
+    pin_time[CFG].push_back($realtime);
+    pin_level[CFG].push_back(cfg_rst_n);
+  end
+
+  // Called at each rising edge of the domain's clock. Says what the outputs sampled now, which
+  // follow the edge before, must show.
+  function automatic int reset_window(int domain);
+    realtime previous = last_edge[domain];
+    int window = FREE;
+    last_edge[domain] = $realtime;
+    judged_edge[domain] = previous;
+    if (previous < 0.0) return FREE;
+
+    while (pin_time[domain].size() > 0 &&
+           (pin_time[domain][0] < previous || (pin_time[domain][0] == previous && pin_level[domain][0]))) begin
+      pin_low[domain] = !pin_level[domain][0];
+      pin_edges[domain] = 0;
+      if (!pin_low[domain] && !window_owed[domain] && quiet_until[domain] < 0.0)
+        quiet_until[domain] = pin_time[domain][0];
+      void'(pin_time[domain].pop_front());
+      void'(pin_level[domain].pop_front());
+    end
+
+    pin_edges[domain]++;
+    if (pin_low[domain]) begin
+      if (pin_edges[domain] == FALL_EDGES - 1) begin
+        quiet_from[domain] = previous;
+        quiet_until[domain] = -1.0;
+      end
+      if (pin_edges[domain] >= FALL_EDGES) begin
+        window_owed[domain] = 1'b1;
+        window = QUIET;
+      end
+    end else if (window_owed[domain]) begin
+      if (pin_edges[domain] < RISE_EDGES) begin
+        window = QUIET;
+      end else begin
+        window = FIRST;
+        windows_ended[domain]++;
+        window_owed[domain] = 1'b0;
+        quiet_until[domain] = previous;
+      end
+    end
+    return window;
+  endfunction
+
+  function automatic string window_place(int domain);
+    string pin = "core_rst_n";
+    string change = "rose";
+    if (domain == CFG) pin = "cfg_rst_n";
+    if (pin_low[domain]) change = "fell";
+    return $sformatf("after edge %0d since %s %s", pin_edges[domain], pin, change);
+  endfunction
+
+  // HEADER and DESC accesses cross into the core, apart from a descriptor low-word write.
+  function automatic bit crosses(logic write, logic [15:0] address);
+    bit header = address >= HEADER_BASE && address < HEADER_BASE + 16'h0800;
+    bit descriptor = address >= DESCRIPTOR_BASE && address < DESCRIPTOR_BASE + 16'h4000;
+    return header || (descriptor && (!write || address[2]));
+  endfunction
+
   // CORE MONITOR AND MEMORY
   typedef struct packed {
     logic [47:0] address;
@@ -317,7 +413,7 @@ module cygnus_ser_tb;
   int completed_count = 0;
   int write_mid_bursts = 0;
   int read_mid_bursts = 0;
-  int core_reset_edges = 0;
+  int core_window;
   bit cpl_block = 1'b0;
   bit intake_closed = 1'b0;
   bit write_hold = 1'b0;  // no awready, wready or bvalid
@@ -416,12 +512,21 @@ module cygnus_ser_tb;
     cycle <= cycle + 1;
     if (cycle > WATCHDOG_CYCLES) fail("watchdog expired");
 
+    // RESET WINDOW
+    core_window = reset_window(CORE);
+    if (core_window == QUIET &&
+        (job_ready || cpl_valid || m_axi_arvalid || m_axi_awvalid || m_axi_wvalid || m_axi_rready || m_axi_bready))
+      fail($sformatf("core outputs active %s: job_ready %b cpl_valid %b arvalid %b awvalid %b wvalid %b rready %b bready %b",
+                     window_place(CORE), job_ready, cpl_valid, m_axi_arvalid, m_axi_awvalid, m_axi_wvalid, m_axi_rready,
+                     m_axi_bready));
+    if (core_window == FIRST) begin
+      if (job_valid) first_cycle_requests[CORE]++;
+      if (job_valid && !job_valid_before) first_cycle_raised[CORE]++;
+      if (reg_req && crosses(reg_we, reg_addr)) first_cycle_tables++;
+    end
+    job_valid_before = job_valid;
+
     if (!core_rst_n) begin
-      if (core_reset_edges >= RESET_SLACK &&
-          (job_ready || cpl_valid || m_axi_arvalid || m_axi_awvalid || m_axi_wvalid || m_axi_rready || m_axi_bready))
-        fail($sformatf("core outputs active in reset: job_ready %b cpl_valid %b arvalid %b awvalid %b wvalid %b rready %b bready %b",
-                       job_ready, cpl_valid, m_axi_arvalid, m_axi_awvalid, m_axi_wvalid, m_axi_rready, m_axi_bready));
-      core_reset_edges++;
       job_active = 1'b0;
       clear_fabric();
       arready_q <= 1'b0;
@@ -431,7 +536,6 @@ module cygnus_ser_tb;
       bvalid_q <= 1'b0;
       cpl_ready <= 1'b0;
     end else begin
-      core_reset_edges = 0;
       if (blackout > 0) blackout--;
       else if (stall_mode && random_range(0, 999) == 0) blackout = random_range(20, 300);
 
@@ -583,33 +687,6 @@ module cygnus_ser_tb;
   end
 
   // CFG MONITOR
-  int cfg_cycle = 0;
-  int cfg_reset_edges = 0;
-  logic previous_req = 1'b0;
-  logic previous_ack = 1'b0;
-  bit ack_forbidden = 1'b0;
-
-  always @(posedge cfg_clk) begin
-    cfg_cycle <= cfg_cycle + 1;
-    if (!cfg_rst_n) begin
-      if (cfg_reset_edges >= RESET_SLACK && reg_ack) fail("reg_ack high in configuration reset");
-      cfg_reset_edges++;
-      previous_req = 1'b0;
-      previous_ack = 1'b0;
-    end else begin
-      cfg_reset_edges = 0;
-      if (reg_ack && !previous_ack && !reg_req && !previous_req) fail("reg_ack rose without reg_req");
-      if (!reg_ack && previous_ack && reg_req && previous_req) fail("reg_ack fell while reg_req was high");
-      if (reg_ack && ack_forbidden) fail("table access acknowledged while it must wait");
-      previous_req = reg_req;
-      previous_ack = reg_ack;
-    end
-  end
-
-  // REGISTER MASTER
-  bit register_start_now = 1'b0;
-  bit register_fast = 1'b0;
-  bit register_completed;
   realtime request_rise = 0.0;
   realtime acknowledge_rise = 0.0;
 
@@ -626,6 +703,47 @@ module cygnus_ser_tb;
     acknowledge_count++;
   end
 
+  int cfg_cycle = 0;
+  int cfg_window;
+  logic previous_req = 1'b0;
+  logic previous_ack = 1'b0;
+  bit ack_forbidden = 1'b0;
+
+  always @(posedge cfg_clk) begin
+    cfg_cycle <= cfg_cycle + 1;
+
+    // RESET WINDOW
+    cfg_window = reset_window(CFG);
+    if (cfg_window == QUIET && reg_ack) fail($sformatf("reg_ack high %s", window_place(CFG)));
+    if (cfg_window == FIRST) begin
+      if (reg_req) first_cycle_requests[CFG]++;
+      if (reg_req && !reg_req_before) first_cycle_raised[CFG]++;
+    end
+    reg_req_before = reg_req;
+
+    if (!cfg_rst_n) begin
+      previous_req = 1'b0;
+      previous_ack = 1'b0;
+    end else begin
+      if (reg_ack && !previous_ack && !reg_req && !previous_req) fail("reg_ack rose without reg_req");
+
+      // A table access requested after the core's second edge in reset cannot have been completed
+      // before the reset, so its acknowledge must wait until the core has left the window.
+      if (reg_ack && !previous_ack && crosses(reg_we, reg_addr) && quiet_from[CORE] >= 0.0 &&
+          request_rise > quiet_from[CORE] && (quiet_until[CORE] < 0.0 || judged_edge[CFG] <= quiet_until[CORE]))
+        fail($sformatf("table access at %h requested at %.3f ns in the core reset window was acknowledged at %.3f ns, %s",
+                       reg_addr, request_rise, judged_edge[CFG], window_place(CORE)));
+      if (!reg_ack && previous_ack && reg_req && previous_req) fail("reg_ack fell while reg_req was high");
+      if (reg_ack && ack_forbidden) fail("table access acknowledged while it must wait");
+      previous_req = reg_req;
+      previous_ack = reg_ack;
+    end
+  end
+
+  // REGISTER MASTER
+  bit register_start_now = 1'b0;
+  bit register_fast = 1'b0;
+  bit register_completed;
   // Inputs change on the falling edge, because Verilator lets a change that a process makes right
   // after a rising edge reach the clocked logic of that same edge. Returns early with
   // register_completed low when cfg_rst_n is seen low. The fast host samples reg_ack on the falling
@@ -1127,6 +1245,44 @@ module cygnus_ser_tb;
     register_fast = 1'b0;
   endtask
 
+  // ACCESSES IN THE FIRST CYCLE
+  // Each request rises in the first cycle after the fourth edge that follows its domain's release.
+  task automatic first_cycle_accesses();
+    int k = smallest_message_job();
+    int scratch = unused_type(0);
+
+    phase = "job offered in the first cycle after a core reset";
+    reset_core(16);
+    wait_core(RISE_EDGES);
+    offer_job(k);
+    await_accept();
+    await_completion(k);
+
+    phase = "register read in the first cycle after a cfg reset";
+    reset_cfg(16);
+    wait_cfg(RISE_EDGES);
+    register_expect(ID, BLOCK_ID);
+    register_expect(CONTROL, 32'h1);
+    register_write(CONTROL, 32'h0);
+
+    phase = "table write and job in the first cycles after both resets";
+    reset_both(16);
+    fork
+      begin
+        wait_cfg(RISE_EDGES);
+        register_write(header_address(scratch), 32'h0000_0c3c);
+        register_write(CONTROL, 32'h0);
+      end
+      begin
+        wait_core(RISE_EDGES);
+        offer_job(k);
+        await_accept();
+      end
+    join
+    await_completion(k);
+    register_expect(header_address(scratch), 32'h0000_0c3c);
+  endtask
+
   task automatic test_resets();
     int big = largest_job();
     int scratch = unused_type(0);
@@ -1402,6 +1558,17 @@ module cygnus_ser_tb;
     register_expect(descriptor_address(staged) + 4, 32'h0246_8ace);
     register_write(CONTROL, 32'h0);
 
+    first_cycle_accesses();
+    access_meets_job(1'b1);
+    access_meets_job(1'b0);
+
+    phase = "requests in the first cycle after each reset";
+    $display("first cycle after a reset: job offered after %0d of %0d core resets (raised in it after %0d), table access waiting after %0d; register request after %0d of %0d cfg resets (raised in it after %0d)",
+             first_cycle_requests[CORE], windows_ended[CORE], first_cycle_raised[CORE], first_cycle_tables,
+             first_cycle_requests[CFG], windows_ended[CFG], first_cycle_raised[CFG]);
+    if (first_cycle_raised[CORE] == 0 || first_cycle_tables == 0 || first_cycle_raised[CFG] == 0)
+      fail("a reset was not followed by a request in its first cycle");
+
     // schema after every reset
     run_jobs(3, 12);
   endtask
@@ -1636,6 +1803,139 @@ module cygnus_ser_tb;
     poll_idle(1'b0);
 
     run_jobs(4, 9);
+  endtask
+
+  // TABLE ACCESS AND JOB IN ONE CYCLE
+  // A table access shows at job_ready a fixed number of core_clk edges after the cfg_clk edge that
+  // first samples its request. A table write with no job offered gives that number, and the job's
+  // first cycle is then swept from MEET_SPAN edges before the first edge at which job_ready is low
+  // to MEET_SPAN edges after it. From that edge on, the job meets the access and must wait for it.
+  // Before it, job_ready is still high, so either may go first. The completion is held, so an
+  // access that went first is acknowledged while it is held and one that waits for the job is not.
+  // A header write also makes the job's type valid, so the completion shows the order as well.
+  int meet_take = -1;
+
+  function automatic realtime next_core_edge(realtime after);
+    longint edges = longint'($floor((after - core_period / 2) / core_period));
+    return core_period / 2 + real'(edges + 1) * core_period;
+  endfunction
+
+  // A cfg_clk edge at the time of a core_clk edge leaves the count undecided by one.
+  function automatic bit edges_coincide(realtime sample);
+    realtime offset = next_core_edge(sample - 0.0005) - sample;
+    return offset < 0.0005 && offset > -0.0005;
+  endfunction
+
+  task automatic measure_take(input logic [15:0] address);
+    int edges = 0;
+    bit clean;
+    if (!job_ready) fail("job_ready low before a table write with no job");
+    fork
+      register_write(address, 32'h0);
+      begin
+        wait (reg_req);
+        @(posedge cfg_clk);
+        clean = !edges_coincide($realtime);
+        do begin
+          @(posedge core_clk);
+          edges++;
+          if (edges > 100) fail("job_ready does not fall for a table write");
+        end while (job_ready);
+      end
+    join
+    if (clean && meet_take < 0) begin
+      meet_take = edges;
+      $display("a table access holds job_ready low from the core_clk edge %0d after the cfg_clk edge of its request",
+               edges);
+    end else if (clean && edges != meet_take) begin
+      fail($sformatf("job_ready low from core_clk edge %0d after a table access's cfg_clk edge, earlier %0d", edges,
+                     meet_take));
+    end
+  endtask
+
+  task automatic access_meets_job(bit write);
+    int k = smallest_message_job();
+    int own_type = int'(job_descriptor(k)[127:119]);
+    int meet_type = unused_type(3);
+    logic [31:0] header = written[int'(header_address(own_type))];
+    logic [15:0] address = write ? header_address(meet_type) : header_address(own_type);
+    string kind = "read";
+    int waited;
+
+    if (write) kind = "write";
+    for (int offset = -MEET_SPAN; offset <= MEET_SPAN; offset++) begin
+      int acknowledges;
+      int accepted_edge;
+      realtime accepted_time;
+      realtime sample;
+      realtime first_edge;
+      realtime offer_edge;
+      bit clean;
+      bit access_first;
+      string order;
+
+      phase = $sformatf("table %s and job_valid, job offered %0d edges from the first with job_ready low", kind,
+                        offset);
+      waited = 0;
+      while (!job_ready) begin
+        @(posedge core_clk);
+        if (++waited > 200) fail("job_ready stays low with no job");
+      end
+      measure_take(header_address(meet_type));
+      wait_cfg(2);
+
+      cpl_block = 1'b1;
+      override_type = write;
+      type_override = 9'(meet_type);
+      acknowledges = acknowledge_count;
+      fork
+        begin
+          logic [31:0] result;
+          if (write) begin
+            register_write(address, header);
+          end else begin
+            register_read(address, result);
+            if (result !== header) fail($sformatf("header read beside a job %h, expected %h", result, header));
+          end
+        end
+        begin
+          // The host raises the request at a cfg_clk fall, and the rise that samples it follows
+          // after the same high phase as the one before.
+          wait (reg_req);
+          sample = $realtime + ($realtime - last_edge[CFG]);
+          clean = !edges_coincide(sample);
+          first_edge = next_core_edge(sample);
+          offer_edge = first_edge + real'(meet_take + offset - 1) * core_period;
+          if (offer_edge - core_period * 0.75 <= $realtime) fail("sweep point lies before the request");
+          #(offer_edge - core_period * 0.75 - $realtime);
+          offer_job(k);
+          do @(posedge core_clk); while (!(job_valid && job_ready));
+          accepted_time = $realtime;
+          accepted_edge = int'((accepted_time - first_edge) / core_period) + 1;
+          @(negedge core_clk);
+          job_valid = 1'b0;
+
+          do @(posedge core_clk); while (!cpl_valid);
+          wait_core(MEET_HOLD);
+          access_first = acknowledge_count != acknowledges;
+          order = "job";
+          if (access_first) order = "access";
+          $display("table %s, job offered at edge %0d after the request's cfg_clk edge (job_ready low from %0d): accepted at edge %0d, cycle %0d, %s first",
+                   kind, meet_take + offset, meet_take, accepted_edge, accept_cycle[k], order);
+          if (offset >= 0 && clean && !access_first)
+            fail($sformatf("table %s at %h met job_valid %0d edges after job_ready fell for it, and the job went first: accepted at %.3f ns, edge %0d after the request's cfg_clk edge at %.3f ns, and reg_ack stayed low while the completion was held %0d cycles",
+                           kind, address, offset, accepted_time, accepted_edge, sample, MEET_HOLD));
+
+          // a job that went first ran on the header from before the write
+          if (write && !access_first)
+            current_completion = {39'h0, 9'(meet_type), 8'd6, 24'h0, job_descriptor(k)[47:0]};
+          cpl_block = 1'b0;
+          do @(posedge core_clk); while (!(cpl_valid && cpl_ready && core_rst_n));
+          if (!write || access_first) check_expect(k);
+        end
+      join
+      override_type = 1'b0;
+    end
   endtask
 
   // DEEP NESTING
