@@ -24,12 +24,16 @@ proc blocked_pins {odb report} {
   return $pins
 }
 
+# The router prints a name as the database holds it, with escaped brackets, which a name from the
+# netlist may lack.
 proc pin_iterm {block pin} {
-  set name [string map {\\ {}} $pin]
-  if {![regexp {^(.*)/([^/]+)$} $name -> inst_name term_name]} {
+  if {![regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name]} {
     error "eco route: cannot read the pin name $pin"
   }
   set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+  }
   if {$inst eq "NULL"} {
     error "eco route: no instance $inst_name for pin $pin"
   }

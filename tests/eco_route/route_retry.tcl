@@ -25,7 +25,7 @@ place_pins -hor_layers M4 -ver_layers M5
 set block [ord::get_db_block]
 set rows [$block getRows]
 set column 0
-foreach name {u1 u2 r1 u3 u4 r2 u5 u6} {
+foreach name {u1 u2 r1 u3 u4 {r2\[0\]} u5 u6} {
   set row [lindex $rows [expr {4 + 2 * ($column % 4)}]]
   lassign [$row getOrigin] x y
   set inst [$block findInst $name]
@@ -89,14 +89,15 @@ global_route -end_incremental
 
 # RETRY
 # The router is made to fail once, with the message of a real DRT-1231, on a pin of a net that the
-# ECO did not touch and that kept its wire.
+# ECO did not touch and that kept its wire. The router prints the database's name, with escaped
+# brackets.
 rename detailed_route router_detailed_route
 set ::injections {}
 proc detailed_route {args} {
   set injection [lindex $::injections 0]
   set ::injections [lrange $::injections 1 end]
   if {$injection eq "pin"} {
-    utl::error DRT 1231 "Pin r2/D does not have access point"
+    utl::error DRT 1231 {Pin r2\[0\]/D does not have access point}
   } elseif {$injection eq "other"} {
     utl::error DRT 9999 "router stopped"
   }
@@ -107,7 +108,7 @@ set n4 [$block findNet n4]
 set kept [expr {[$n4 getWire] ne "NULL"}]
 set ::injections {pin}
 set failed [catch {route_with_retry $block 3 -output_drc $work/retry_drc.rpt -droute_end_iter 5 -verbose 0} attempts]
-result retry_routes [expr {!$failed && $attempts == 2 && $kept}] "routed on attempt $attempts after one DRT-1231 on r2/D"
+result retry_routes [expr {!$failed && $attempts == 2 && $kept}] "routed on attempt $attempts after one DRT-1231 on [$n4 getName]"
 set unrouted {}
 foreach net [$block getNets] {
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
