@@ -262,7 +262,7 @@ run that show it.
        fails on a slack that is not positive. The worst are read setup
        +24.1 ps (``walker.descriptor_bank[1]``) and input hold at FF
        +30.2 ps (``ring.ring0``), both in the second stepping.
-     - ``make margins``, run r24
+     - ``make margins``, on run r23's databases
    * - 24
      - The lead chains are RVT and the register branches SLVT, and every
        corner moves all flavours together. A shift of one flavour against
@@ -274,7 +274,7 @@ run that show it.
        steppings: read setup +19.5 ps and input hold at FF +26.8 ps at
        worst. The +3.8 ps is the scan input of
        ``frames.context_tag[0][4]``, a register, not an SRAM pin.
-     - ``make margins``, run r24
+     - ``make margins``, on run r23's databases
    * - 25
      - The 30 ps of setup uncertainty was not shown to cover the jitter
        that the supply adds on a clock path of about 390 ps, which is
@@ -285,7 +285,7 @@ run that show it.
        leaves 10 ps for the chip's clock at the pin. ``make clock-budget``
        gives at most 14.1 ps on a register path and 16.8 ps on an SRAM path
        and fails above 20 ps.
-     - ``make clock-budget``, run r24
+     - ``make clock-budget``, on run r23's databases
    * - 26
      - The port budgets count from the mean register arrival, but the
        integration notes gave only the views' earliest and latest insertion.
@@ -297,4 +297,4 @@ run that show it.
        fabric's registers to it and the window the routed block allows.
        ``make top-timing`` times a small top on both steppings' SS and FF
        views with the budgets counted from that mean, and every port meets.
-     - ``make top-timing``, run r24
+     - ``make top-timing``, on run r23's views

@@ -314,8 +314,10 @@ the register branches' in both directions (``make margins``). The clock
 uncertainty budget (Timing budgets, Clock uncertainty) covers the
 supply-induced jitter of the as-built insertion, and the integration notes
 give the mean register arrival that the port budgets count from. The
-as-built figures are as follows (run r24, whose databases equal r19's and
-r20's).
+as-built figures of run r23 are as follows. The SRAM slacks are estimates,
+because the kit's SRAM macros have one abstract typical view for every
+corner, and ``make margins`` reports beside them a case with the SRAMs'
+delays and checks scaled to the corner.
 
 .. list-table::
    :header-rows: 1
@@ -574,6 +576,11 @@ Currents
 In the workload's load window the block draws 113.1 mW at TT, which is
 161.5 mA in each rail at 0.7 V. The SRAMs take 87.5 mW (Liberty's figure
 plus the specification's) and the cells 25.5 mW.
+
+These currents, the drops that follow from them and the load window's
+power are estimates, because the kit's SRAM macros have one abstract
+typical view for every corner and no drawn layout, and their power is only
+what that view and the specification state.
 
 The chip's M8 straps cross the block every 43.2 um, with VDD at
 y = 21.6 + k x 43.2 um and VSS 21.6 um above. Inside the 169.56 um die, VDD
