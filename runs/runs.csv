@@ -25,3 +25,5 @@ r21,b2fe9cd (r19 tree stage),4,clock tree,,,,,,,,trunk trial by runs/r21_clock_t
 r22,ddb1201,4,sign-off,65001,10.0,0.0,10.1,0,0,11442,release run from a clean checkout: first stepping equal to r19 (DEF and netlist byte for byte; GDS apart from header dates); SIGNOFF PASS and project checks as r19; stopped by the session end in the second stepping; build folder lost with the machine; repeated as r23
 r23,5d0fa96 (make gds on 4a667cc),4,sign-off,65001,10.0,0.0,10.1,0,0,11442,release run from a clean checkout on a new machine: every signoff figure equal to r19 (runs/signoff.csv unchanged by --record); SIGNOFF PASS; project checks as r19 (figures fail on SRAM leads); views pass; 5 h 2 min in all
 r23-eco,5d0fa96 (base r23),4,sign-off,,8.3,,3.8,,0,11447,second stepping built from r23's routed database in three rounds: 33/4/1 pins over 75 ps at each start; 26/4/2 buffers; 0 markers; SIGNOFF PASS; 32 added (0.039%) and 0 moved; every figure equal to r20; route paused 10 min for memory while the first stepping's signoff ran
+r24,352476a (make gds on 69151fe; make eco on 47cef1a),4,sign-off,82410,10.1,0.0,10.0,0,0,11442,release 1.1 run from a clean checkout beside the lock: clock repair mirrored two ring2 chain buffers the other way from r23 and every later stage differs (wire 600780 um as a build on another machine); SIGNOFF PASS under --release (lock and record pass); sources four-state and scan shift pass; figures and idle power not finished in the session
+r24-eco,352476a (make eco on 47cef1a; base r24),4,sign-off,82447,9.6,,4.5,,0,11448,second stepping from r24's first stepping: 31/16/7 pins over 75 ps; 25/10/2 buffers; round 1 stopped on DRT-1231 at a kept scan-enable net and its retry (after the escaped-name fix) left 163 markers that round 2 cleared; 37 added (0.045%) and 0 moved; SIGNOFF FAIL under --release on electrical (5 pins over 75 ps on the input port nets of job_data[33] and job_data[25])

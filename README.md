@@ -21,14 +21,23 @@ second is a timing ECO on its routed database. `signoff` is the machine's sign-o
 `signoff/pending` lists what is still open. The project's own checks cover what `signoff` does not
 measure (see Project checks below).
 
-This README is release 1.1 in preparation. Its release run r24 (its run record in `runs/`) is
-running from a clean checkout beside the locked limits, with an empty build folder: the first
-stepping is built (commit 69151fe, whose first-stepping flow release 1.1 keeps), and the second
-stepping's incremental routes are under way on commit 47cef1a. `make signoff
-SIGNOFF_ARGS=--release` has not run yet, so nothing of release 1.1 is signed off. The tables below
-still give release 1.0's figures (runs r19 and r20, reproduced by r23, each of which gave SIGNOFF
-PASS), with the clock aims listed as reported figures and the new clock checks run on r23's
-databases. `signoff/pending` is empty.
+This README is release 1.1 in preparation, and release 1.1 is not complete. Its release run r24
+(its run record in `runs/`) built both steppings from a clean checkout beside the locked limits,
+with an empty build folder: the first stepping on commit 69151fe, whose first-stepping flow release
+1.1 keeps, and the second stepping on commit 47cef1a. On commit 352476a it then ran the checks that
+`make signoff SIGNOFF_ARGS=--release` runs, with both steppings' `signoff --release` runs side by
+side. `signoff --release` gives SIGNOFF PASS on the first stepping (29 checks pass, `lock` and `record`
+among them, so every recorded figure lies within 2% of release 1.0's; setup +10.1 ps, hold +10.0 ps
+at FF). The second stepping fails `electrical`: five pins on input port nets stay over
+its 75 ps transition limit at SS after the ECO's three rounds (`job_data[33]` 96.4 ps at the port,
+`hold28297/A` 98.4 ps behind it), which r19's database did not have. That miss stands in
+`signoff/pending`, so the design is **not signed off**. The feed points are unchanged, `make eco-changes` counts 37 instances added
+(0.045%) and none moved, and the four-state and scan shift checks pass. `make figures`, the idle power check, the second stepping's views and `make margins`, `make
+clock-budget` and `make top-timing` on r24's databases had not finished when this README was
+written. The tables
+below therefore still give release 1.0's figures (runs r19 and r20, reproduced by r23, each of
+which gave SIGNOFF PASS), with the clock aims listed as reported figures and the new clock checks
+run on r23's databases.
 
 Release 1.1 settles what that status rests on:
 
@@ -53,8 +62,10 @@ Release 1.1 settles what that status rests on:
   estimates, because the kit's SRAM macros have one abstract typical view for every corner and no
   drawn layout. With the SRAM models scaled to the corner as the kit's own cells scale, read data
   of eight SRAMs misses setup at SS by up to 63.6 ps (known weaknesses).
-- `signoff run --only drc --seed N` for N from 1 to 10 runs on r24's databases (Router
-  violations, DRC, LVS row below).
+- `signoff run --only drc --seed N` for N from 1 to 10 on r24's first stepping found nothing
+  beyond the stock classes in any run, and the ten runs covered 233 of the die's 442 windows
+  together (89 each). The second stepping's seed runs were not made, because its GDS was built
+  only at the end of the session. The `signoff` runs themselves check 89 windows each.
 
 The figures of release 1.0 (runs r19 and r20, reproduced by r23) stay in `runs/signoff.csv`, which
 `--release` compares against within 2%.
@@ -203,6 +214,11 @@ checks or by reasoning, and are not fixed.
   near it (the nearest changed cell, a Vt swap, 16.2 um away). A retry should start a session of
   its own from the round's input, with the named nets' wires removed, which is the next change to
   the ECO's scripts.
+- The second stepping does not yet build clean from every first stepping that passes sign-off.
+  From r24's it leaves five pins over 75 ps on the nets of the input ports `job_data[33]` and
+  `job_data[25]` (up to 98.4 ps at the hold buffers behind them). `repair_design` left them, and
+  the ECO's load splitting skips a net that a port drives, so such a net needs a buffer at its
+  port, which the ECO does not insert yet.
 - The SRAM clock lead, a construction aim of the tree, is 56 to 103 ps (3 of 16 SRAMs within the
   aim of 40 to 60 ps) after the routed repair's Vt trim. The taps are chosen at the clock tree, and
   the registers' arrivals grow more than the taps' through repair and routing, and the chains'
@@ -267,6 +283,9 @@ checks or by reasoning, and are not fixed.
   aside, and each output has only its late clock-to-output arc, which the timer takes for hold as
   well. A top timed on the views sees up to 37 ps more setup slack and up to 58 ps more hold
   slack at the ports than the routed block gives (integration notes, Top-level timing).
+- `make top-timing` holds the mean register arrivals and view insertions of run r23 and fails on
+  views of another database, such as r24's (their insertion differs by up to 1.4 ps). The means
+  must be measured again on the release databases before the check passes on them.
 - The idle-power check takes the SRAMs' read data at zero activity, and its check that the SPEF is
   newer than the database compares file dates only.
 - The scan shift check reads only a flat netlist, and the SRAMs are empty models there.
