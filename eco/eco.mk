@@ -21,13 +21,13 @@ $(ECO_BUILD)/stamps/eco: FORCE | $(ROUTE_REPAIR)
 	$(call stamp,$(ROUTE_REPAIR) $(LOAD) $(SDC) $(ECO_SDC) eco/eco.tcl flow/scripts/view_extract.tcl flow/scripts/route_repair.tcl flow/scripts/sram_clock.tcl flow/scripts/clock_network.tcl)
 
 $(ECO_BUILD)/stamps/eco_route: FORCE | $(ECO_VT)
-	$(call stamp,$(ECO_VT) $(ECO_SPEF) $(LOAD) $(SDC) $(ECO_SDC) eco/eco_route.tcl eco/eco_access.tcl eco/pin_access.tcl flow/scripts/clock_network.tcl)
+	$(call stamp,$(ECO_VT) $(ECO_SPEF) $(LOAD) $(SDC) $(ECO_SDC) eco/eco_route.tcl eco/eco_access.tcl eco/pin_access.tcl eco/detail_route.tcl flow/scripts/clock_network.tcl)
 
 $(ECO_BUILD)/stamps/eco_route_2: FORCE | $(ECO_ROUND_1)
-	$(call stamp,$(ECO_ROUND_1) $(LOAD) $(SDC) $(ECO_SDC) eco/eco_route.tcl eco/eco_access.tcl eco/pin_access.tcl flow/scripts/clock_network.tcl flow/scripts/view_extract.tcl)
+	$(call stamp,$(ECO_ROUND_1) $(LOAD) $(SDC) $(ECO_SDC) eco/eco_route.tcl eco/eco_access.tcl eco/pin_access.tcl eco/detail_route.tcl flow/scripts/clock_network.tcl flow/scripts/view_extract.tcl)
 
 $(ECO_BUILD)/stamps/eco_route_3: FORCE | $(ECO_ROUND_2)
-	$(call stamp,$(ECO_ROUND_2) $(LOAD) $(SDC) $(ECO_SDC) eco/eco_route.tcl eco/eco_access.tcl eco/pin_access.tcl flow/scripts/clock_network.tcl flow/scripts/view_extract.tcl)
+	$(call stamp,$(ECO_ROUND_2) $(LOAD) $(SDC) $(ECO_SDC) eco/eco_route.tcl eco/eco_access.tcl eco/pin_access.tcl eco/detail_route.tcl flow/scripts/clock_network.tcl flow/scripts/view_extract.tcl)
 
 $(ECO_BUILD)/stamps/final: FORCE | $(ECO_REPAIR)
 	$(call stamp,$(ECO_REPAIR) $(LOAD) flow/scripts/finish.tcl)
@@ -43,8 +43,9 @@ $(ECO_VT): $(ECO_BUILD)/stamps/eco
 	  $(OPENROAD) -log $(ECO_BUILD)/logs/8_eco.log eco/eco.tcl
 
 # Buffers and sizes what the Vt swaps left, and routes the changed nets. The router's pin access
-# runs first in a session of its own (about 4 minutes, under 1 GB). The router takes eight threads,
-# and each incremental route needs about 30 GB: nothing else large may run beside it.
+# runs first in a session of its own (about 4 minutes, under 1 GB), and so does each attempt of the
+# route (eco/detail_route.tcl), from a database that this stage writes. The router takes eight
+# threads, and each incremental route needs about 30 GB: nothing else large may run beside it.
 $(ECO_ROUND_1): $(ECO_BUILD)/stamps/eco_route
 	FLOW_BUILD=$(ECO_BUILD) ECO_ROUTE_OUTPUT=$@ ECO_ROUTE_REPORTS=$(ECO_BUILD)/reports/round_1 \
 	  $(OPENROAD) -log $(ECO_BUILD)/logs/8_eco_route_1.log eco/eco_route.tcl

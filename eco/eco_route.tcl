@@ -98,21 +98,15 @@ global_route -start_incremental
 # on a fresh extraction, judges the result.
 repair_design
 
+# A net of a port that is still over the limit gets a buffer next to its port (see buffer_port_nets
+# in eco/eco_access.tcl for why repair_design leaves it).
+set port_buffers [buffer_port_nets $block [over_limit_pins] $clock_nets BUFx4f_ASAP7_75t_L]
+puts "eco route: [llength $port_buffers] port nets buffered next to their ports"
+
 # A load can be over the limit while its driver's own transition is well within it: the wire's
 # resistance makes the difference, and repair_design, whose model of the wire is set_wire_rc, sees
 # no reason to split it (r19: wire29756/A at 81.4 ps behind a 46.8 ps BUFx6f output over 54 um).
 # Such a load gets a buffer of its own halfway along the wire.
-proc over_limit_pins {} {
-  set pins {}
-  sta::with_output_to_variable report report_check_types -max_slew -violators -no_line_splits
-  foreach line [split $report "\n"] {
-    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
-      lappend pins $pin
-    }
-  }
-  return $pins
-}
-
 proc pin_location {pin} {
   set block [ord::get_db_block]
   regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name
@@ -174,7 +168,9 @@ check_placement -verbose
 # another machine's first stepping happened 16 minutes in. The router's pin access therefore runs
 # on the legalized database first. A new or resized cell within two sites of such a pin is given
 # two sites of padding and legalized again, and the pin's net loses its wire, so that the router
-# finds its access afresh.
+# finds its access afresh. This finds only what the new cells do to their neighbours: in run r24
+# it found no pin, and the router still lost the access of a kept net's pin in its first pass; for
+# that the route below runs in sessions that are retried.
 set placed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -290,11 +286,13 @@ global_connect
 # The router keeps every net that still has a wire through its first three passes and routes only
 # the nets without one, so the kept wires must be exactly as the router wrote them. An extraction in
 # the same session rewrites every wire and drops the router's patches, and the router then finds
-# violations all over the die (2.1 million markers on r18).
-set_thread_count 8
-set attempts [route_with_retry $block 3 -output_drc $route_reports/eco_route_drc.rpt -droute_end_iter 12 -or_seed 42 -verbose 1]
-puts "eco route: detailed route done in $attempts attempts"
-
+# violations all over the die (2.1 million markers on r18). The route runs in sessions of its own
+# from the database written here, which holds the global route; the clock network's dont_touch is
+# lifted first, so that the routed database comes out as the repair stage leaves it.
 unset_dont_touch [dict values $clock_nets]
 unset_dont_touch [dict values $clock_cells]
-write_db $route_output
+set route_input_odb $route_reports/eco_route_input.odb
+write_db $route_input_odb
+set attempts [route_in_sessions $route_input_odb $route_output $route_reports/route 3 \
+  [list -output_drc $route_reports/eco_route_drc.rpt -droute_end_iter 12 -or_seed 42 -verbose 1]]
+puts "eco route: detailed route done in $attempts attempts"
