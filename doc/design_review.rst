@@ -298,3 +298,36 @@ run that show it.
        ``make top-timing`` times a small top on both steppings' SS and FF
        views with the budgets counted from that mean, and every port meets.
      - ``make top-timing``, on run r23's views
+
+Requests that meet
+------------------
+
+A probe of the frozen RTL with the bench found that the core accepts a job
+offered in the cycle in which a table access's request reaches it, and the
+access then waits for the job, while the interface note gave the access the
+first turn in that cycle. No port can tell this from a crossing one cycle
+deeper. The note now states the order as the ports show it, and the RTL is
+unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 27
+     - A table access and ``job_valid`` arrive together with no job active.
+       The note said that the access goes first, but inside the core a job
+       offered in the cycle in which the request arrives is taken first, and
+       the note could not be checked at the ports.
+     - minor
+     - The interface note, "Requests that meet", gives the edge at which
+       ``job_ready`` falls for the access (the fourth ``core_clk`` edge after
+       the ``cfg_clk`` edge that samples ``reg_req``), from which the access
+       goes first, and allows either order before it. No RTL change.
+     - ``resets`` (table write and read swept against ``job_valid`` from
+       four edges before to four after that edge)
+

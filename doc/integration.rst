@@ -373,110 +373,235 @@ top's typical analysis only.
 Top-level timing
 ~~~~~~~~~~~~~~~~
 
-``make top-timing`` (``checks/top/top_timing.sh``) times a small top netlist,
-``cygnus_top``, whose ports are the block's pins, on each stepping's SS and FF
-Liberty views with ``sta``, one stepping and corner a session. The fabric's
-registers are virtual clocks whose latency is the mean from the pin, and the
-port budgets are input and output delays on them, with the block's
-uncertainties and 5 fF loads. Its SDC holds the means from the pin of the
-table above. The inputs get no driving cell, because the
-views' setup and hold arcs already count the BUFx2. The run fails on a
-missing view, on a view whose insertion differs from the one recorded with
-the means, on an unconstrained endpoint other than the two resets and the
-64 outputs that the block holds constant, on an unparsed report and on a
-negative slack. It was seen to fail on a budget 100 ps too large
-(``m_axi_wready``, -11.9 ps of setup at SS), on a missing Liberty view, on
-the second stepping's views under the first stepping's name and on
-constraints without the register port's budgets.
+``make top-timing`` (``checks/top/top_timing.sh``) times each stepping's SS
+and FF views in two sessions. The first (``checks/top/block_timing.tcl``,
+OpenROAD) reads the routed database, the SPEF and the ``func`` SDC of the
+view folder, with the clock ports undriven as the views were written. It
+measures the mean register arrival of each clock from the pin
+(``mean_clock_arrival``) and the underated latency of every clock sink. It
+then replaces the block's port delays by the budgets of Port budgets, on
+virtual clocks whose latency is that mean, and takes the worst slack of each
+port group with the sign-off derates and uncertainties. This is the routed
+block's own slack under the budgets. The second session
+(``checks/top/top_timing.tcl``, ``sta``) times a small top netlist,
+``cygnus_top``, whose ports are the block's pins, on the stepping's Liberty
+view, with the same budgets on virtual clocks at the measured mean,
+tightened by the view corrections below. The inputs get no driving cell,
+because the views' setup and hold arcs already count the BUFx2.
 
-The views do not show everything that the top needs. ``write_timing_model``
-sets the constraints' derates aside while it writes the model, so the arcs
-carry no derate. The insertion figures equal the underated arrivals from the
-pin to 0.01 ps at every corner, and the setup arc of ``m_axi_rdata[0]``
-equals its underated path. Each output also has only the late
-clock-to-output arc, which the timer takes for hold as well. We therefore
-also timed the routed block flat with the same budgets counted from the mean
-(a copy of each stepping's ``func`` SDC with the port delays on the virtual
-clocks, one corner a session, outside the project's checks). The window
-above rests on that run.
+The run stops on a missing view, on a view whose clock tree paths differ
+from the database's underated latency by more than 0.01 ps (a view of
+another database), on an unconstrained endpoint other than the two resets
+and the 64 outputs that the block holds constant, and on an unparsed report.
+A group fails on a negative slack, and where the top sees more than 1 ps more
+slack than the routed block. It was seen to fail on a budget 100 ps too
+large (``m_axi_wready``, -53.1 ps at SS), on the second stepping's SS view in
+the first stepping's folder (insertion 259.93 / 422.02 ps against 259.80 /
+421.87 ps), and without corrections, where all 40 groups of each stepping
+failed as optimistic.
 
-Every port path meets setup and hold at SS and FF in both steppings on the
-views of run r23. The tables give the worst slack of each interface, inputs
-and outputs together, from the top-level run on the Liberty views and, in
-parentheses, from the flat run (run r23).
+View corrections
+^^^^^^^^^^^^^^^^
 
-.. list-table::
-   :header-rows: 1
-
-   * - First stepping
-     - SS setup
-     - SS hold
-     - FF setup
-     - FF hold
-   * - ``m_axi_*``
-     - 88.1 (50.9) ps
-     - 98.4 (73.2) ps
-     - 286.1 (272.4) ps
-     - 48.7 (33.7) ps
-   * - ``job_*``, ``cpl_*``
-     - 81.5 (44.9) ps
-     - 118.6 (92.5) ps
-     - 281.5 (259.1) ps
-     - 46.4 (30.7) ps
-   * - ``reg_*``
-     - 4,470.6 (4,441.7) ps
-     - 51.3 (43.1) ps
-     - 4,711.1 (4,695.7) ps
-     - 26.0 (21.0) ps
-   * - ``scan_*[7:0]``
-     - 46.8 (13.3) ps
-     - 104.6 (81.0) ps
-     - 246.7 (227.4) ps
-     - 47.0 (31.4) ps
-   * - ``scan_*[8]``
-     - 4,789.4 (4,781.8) ps
-     - 88.9 (78.4) ps
-     - 4,882.3 (4,878.1) ps
-     - 37.2 (31.5) ps
+The Liberty views are optimistic at the ports. ``write_timing_model`` sets
+the constraints' derates aside while it writes the model, so the arcs carry
+no derate, and each output has only its late clock-to-output arc, which the
+timer takes for hold as well. Without corrections the views gave up to
+36.0 ps more setup slack and 56.5 ps more hold slack at SS than the routed
+block, and 21.7 and 30.2 ps at FF, the most on the outputs' hold (runs r24
+and r25, the two steppings within 0.2 ps of each other except the job
+inputs' setup, 28.7 ps against 22.1 ps). A top that times the block from its
+views must therefore tighten each group's budgets by the correction below:
+add the setup correction to the ``-max`` delay and take the hold correction
+from the ``-min`` delay, for inputs and outputs alike. Each correction is the
+largest difference seen, rounded up, plus 3 ps. ``make top-timing`` applies
+them (``checks/top/view_corrections.tcl``) and holds the corrected top to
+the routed block.
 
 .. list-table::
    :header-rows: 1
 
-   * - Second stepping
+   * - Group
      - SS setup
      - SS hold
      - FF setup
      - FF hold
-   * - ``m_axi_*``
-     - 88.5 (51.3) ps
-     - 93.9 (68.7) ps
-     - 285.8 (272.3) ps
-     - 43.7 (28.7) ps
-   * - ``job_*``, ``cpl_*``
-     - 79.6 (43.0) ps
-     - 114.5 (88.9) ps
-     - 279.8 (257.3) ps
-     - 43.2 (27.6) ps
-   * - ``reg_*``
-     - 4,471.1 (4,442.2) ps
-     - 46.3 (38.1) ps
-     - 4,711.6 (4,696.1) ps
-     - 21.0 (16.1) ps
-   * - ``scan_*[7:0]``
-     - 47.2 (13.7) ps
-     - 99.8 (76.3) ps
-     - 247.1 (227.8) ps
-     - 42.2 (26.6) ps
-   * - ``scan_*[8]``
-     - 4,789.5 (4,781.9) ps
-     - 84.0 (73.5) ps
-     - 4,882.4 (4,878.2) ps
-     - 32.2 (26.5) ps
+   * - ``m_axi_*`` inputs
+     - 40 ps
+     - 28 ps
+     - 17 ps
+     - 18 ps
+   * - ``m_axi_*`` outputs
+     - 29 ps
+     - 57 ps
+     - 19 ps
+     - 33 ps
+   * - ``job_*``, ``cpl_*`` inputs
+     - 32 ps
+     - 28 ps
+     - 16 ps
+     - 19 ps
+   * - ``job_*``, ``cpl_*`` outputs
+     - 39 ps
+     - 59 ps
+     - 25 ps
+     - 33 ps
+   * - ``reg_*`` inputs
+     - 31 ps
+     - 10 ps
+     - 19 ps
+     - 8 ps
+   * - ``reg_*`` outputs
+     - 10 ps
+     - 33 ps
+     - 8 ps
+     - 19 ps
+   * - ``scan_*[7:0]`` inputs
+     - 29 ps
+     - 26 ps
+     - 20 ps
+     - 19 ps
+   * - ``scan_*[7:0]`` outputs
+     - 36 ps
+     - 60 ps
+     - 22 ps
+     - 34 ps
+   * - ``scan_*[8]`` inputs
+     - 13 ps
+     - 13 ps
+     - 9 ps
+     - 9 ps
+   * - ``scan_*[8]`` outputs
+     - 10 ps
+     - 35 ps
+     - 7 ps
+     - 20 ps
 
-The Liberty views give up to 37 ps more setup slack than the flat run at SS
-and 23 ps at FF, and up to 58 ps more hold slack at SS and 31 ps at FF, the
-most on the outputs' hold. A top that times the block from its views must
-keep that much margin at the block's ports.
+With the corrections, every group meets setup and hold at SS and FF in both
+steppings, and the top sees between 3.0 and 9.9 ps less slack than the
+routed block. The tables give the worst slack of each group from the
+corrected top and, in parentheses, from the routed block (``make
+top-timing``, views of runs r24 and r25). The means it measured are
+356.45 ps (``core_clk``) and 82.62 ps (``cfg_clk``) at SS in the first
+stepping.
+
+.. list-table::
+   :header-rows: 1
+
+   * - First stepping (r24)
+     - SS setup
+     - SS hold
+     - FF setup
+     - FF hold
+   * - ``m_axi_*`` inputs
+     - 46.9 (50.9) ps
+     - 70.1 (74.0) ps
+     - 270.3 (274.2) ps
+     - 31.0 (34.6) ps
+   * - ``m_axi_*`` outputs
+     - 191.1 (194.9) ps
+     - 80.9 (84.4) ps
+     - 350.0 (353.9) ps
+     - 34.6 (38.2) ps
+   * - ``job_*``, ``cpl_*`` inputs
+     - 257.7 (261.0) ps
+     - 87.3 (90.7) ps
+     - 399.5 (402.8) ps
+     - 29.7 (33.5) ps
+   * - ``job_*``, ``cpl_*`` outputs
+     - 49.2 (53.0) ps
+     - 104.1 (108.0) ps
+     - 262.1 (265.4) ps
+     - 46.0 (49.1) ps
+   * - ``reg_*`` inputs
+     - 4,434.3 (4,437.3) ps
+     - 40.6 (43.7) ps
+     - 4,690.0 (4,693.9) ps
+     - 18.1 (21.8) ps
+   * - ``reg_*`` outputs
+     - 4,754.5 (4,757.7) ps
+     - 107.8 (110.9) ps
+     - 4,862.0 (4,865.8) ps
+     - 47.4 (50.5) ps
+   * - ``scan_*[7:0]`` inputs
+     - 221.2 (224.7) ps
+     - 78.7 (82.2) ps
+     - 323.9 (327.7) ps
+     - 28.1 (32.0) ps
+   * - ``scan_*[7:0]`` outputs
+     - 10.1 (13.7) ps
+     - 102.3 (105.8) ps
+     - 224.2 (227.3) ps
+     - 45.2 (49.0) ps
+   * - ``scan_*[8]`` inputs
+     - 4,828.4 (4,831.9) ps
+     - 73.7 (77.1) ps
+     - 4,899.0 (4,902.8) ps
+     - 25.4 (28.9) ps
+   * - ``scan_*[8]`` outputs
+     - 4,778.1 (4,781.5) ps
+     - 136.3 (139.5) ps
+     - 4,873.6 (4,876.7) ps
+     - 63.9 (67.4) ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Second stepping (r25)
+     - SS setup
+     - SS hold
+     - FF setup
+     - FF hold
+   * - ``m_axi_*`` inputs
+     - 46.9 (50.9) ps
+     - 65.6 (69.5) ps
+     - 270.2 (274.2) ps
+     - 26.4 (30.0) ps
+   * - ``m_axi_*`` outputs
+     - 190.1 (193.9) ps
+     - 75.8 (79.4) ps
+     - 349.1 (353.0) ps
+     - 29.5 (33.3) ps
+   * - ``job_*``, ``cpl_*`` inputs
+     - 257.5 (267.4) ps
+     - 81.1 (84.5) ps
+     - 399.5 (402.8) ps
+     - 23.2 (27.0) ps
+   * - ``job_*``, ``cpl_*`` outputs
+     - 48.1 (51.9) ps
+     - 98.8 (102.8) ps
+     - 261.1 (264.4) ps
+     - 40.7 (44.0) ps
+   * - ``reg_*`` inputs
+     - 4,434.3 (4,437.3) ps
+     - 35.8 (39.0) ps
+     - 4,690.0 (4,693.9) ps
+     - 13.3 (17.2) ps
+   * - ``reg_*`` outputs
+     - 4,754.7 (4,757.9) ps
+     - 103.0 (106.2) ps
+     - 4,862.2 (4,866.1) ps
+     - 42.6 (45.8) ps
+   * - ``scan_*[7:0]`` inputs
+     - 221.3 (224.8) ps
+     - 73.8 (77.4) ps
+     - 324.0 (328.0) ps
+     - 23.5 (27.4) ps
+   * - ``scan_*[7:0]`` outputs
+     - 10.2 (13.9) ps
+     - 97.2 (100.8) ps
+     - 224.4 (227.5) ps
+     - 40.0 (44.0) ps
+   * - ``scan_*[8]`` inputs
+     - 4,828.7 (4,832.3) ps
+     - 68.5 (71.9) ps
+     - 4,899.4 (4,903.2) ps
+     - 20.1 (23.7) ps
+   * - ``scan_*[8]`` outputs
+     - 4,778.0 (4,781.5) ps
+     - 131.4 (134.8) ps
+     - 4,873.6 (4,876.8) ps
+     - 58.9 (62.6) ps
 
 Insertion figures
 ~~~~~~~~~~~~~~~~~
@@ -851,3 +976,53 @@ views differ by at most 2 ps. The largest changes are in ``cpl_data[33]``,
 whose clock-to-output is 33.3 ps faster, and in ``m_axi_rdata[89]``, with
 12.5 ps less setup and 12.5 ps more hold. The top must therefore time the
 second stepping with its own Liberty views.
+
+Outcomes of the first stepping
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first stepping's flow does not always give the same database. Its clock
+repair stage ends with ``optimize_mirroring``, which breaks ties of equal
+wire length in an order set by the memory addresses of the nets that the
+stage makes, and those addresses change from session to session (run r26).
+Two outcomes have been built and signed off. They differ in the orientation
+of two chain buffers of ``ring.ring2.macro``, and every later stage differs
+from there on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r19 and r23 (release 1.0)
+     - r24
+   * - Setup at SS
+     - +10.0 ps
+     - +10.1 ps
+   * - Hold at FF
+     - +10.1 ps
+     - +10.0 ps
+   * - Wire length
+     - 601,709 um
+     - 600,780 um
+   * - ``core_clk`` arrival at SS (``signoff``)
+     - 365.8 ps
+     - 364.9 ps
+   * - Port register skew
+     - 39.8 ps
+     - 40.2 ps
+   * - Power in the load window, TT
+     - 115.8 mW
+     - 115.8 mW
+   * - ``core_clk`` insertion in the SS view
+     - 260.07 to 422.14 ps
+     - 259.80 to 421.87 ps
+   * - ``core_clk`` mean from the pin at SS
+     - 357.2 ps
+     - 356.5 ps
+
+The top receives one database, that of the release run, with the views,
+abstract and netlist made from it. Outline, pins and pin order are the same
+for every outcome, and so are the port budgets and the alignment rule. The
+Liberty views, the SPEF, the netlist and the GDS belong to one outcome and
+must not be mixed with another's. ``make top-timing`` measures the mean and
+the insertion on the database whose views it times, and stops on a view
+from another database.

@@ -614,9 +614,13 @@ Requests that meet
    * - Table access while a job runs
      - The access completes after the job's completion has been taken; the
        job is unaffected
-   * - Table access and ``job_valid`` in the same cycle, no job active
-     - The access is taken first; the job is accepted after the access
-       completes
+   * - Table access and ``job_valid`` together, no job active
+     - ``job_ready`` falls at the fourth ``core_clk`` edge after the
+       ``cfg_clk`` edge that first samples ``reg_req``, when the two edges do
+       not coincide. A job not accepted before that edge waits until the
+       access completes. A job accepted at an earlier edge runs first, and
+       the access waits until its completion has been taken. Either order
+       is allowed for a job offered before that edge
    * - Descriptor written as two words while jobs queue without the hold
      - Undefined mixture possible; software must use ``intake_hold``
    * - Read of a table entry written by the previous access

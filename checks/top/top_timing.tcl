@@ -4,6 +4,8 @@ set top_corner $::env(TOP_CORNER)
 set out $::env(TOP_OUT)
 set netlist $::env(TOP_NETLIST)
 set sdc $::env(TOP_SDC)
+set corrections_file $::env(TOP_CORRECTIONS)
+source [file join [file dirname [info script]] port_groups.tcl]
 set liberty $views/${top_stepping}_$top_corner.lib
 set summary $out/${top_stepping}_$top_corner.txt
 file delete $summary
@@ -13,27 +15,47 @@ proc stop {message} {
   exit 1
 }
 
-foreach file [list $liberty $netlist $sdc] {
+foreach file [list $liberty $netlist $sdc $corrections_file] {
   if {![file exists $file]} {
     stop "$file not found"
   }
 }
 
-# INSERTION OF THE VIEWS
-# The mean arrivals in the SDC were measured on the views of run r23. A view with another
-# insertion comes from another database, and the means would no longer hold for it.
-set recorded {
-  cygnus_ser {
-    SS {core_clk {260.07 422.14} cfg_clk {74.66 94.93}}
-    TT {core_clk {189.72 319.41} cfg_clk {57.85 74.77}}
-    FF {core_clk {149.72 264.92} cfg_clk {49.17 65.10}}
+# THE ROUTED BLOCK
+# checks/top/block_timing.tcl measured the means and the underated insertion on the database of
+# the views, and timed the block flat with the same budgets. A view whose insertion differs from
+# that database's comes from another one.
+set block_summary $out/${top_stepping}_${top_corner}_block.txt
+if {![file readable $block_summary]} {
+  stop "$block_summary not found"
+}
+set channel [open $block_summary]
+set block_slacks {}
+set means {}
+set insertion {}
+foreach line [split [read $channel] \n] {
+  if {$line eq "" || [string match "#*" $line]} {
+    continue
   }
-  cygnus_ser_eco {
-    SS {core_clk {260.21 423.09} cfg_clk {74.50 94.79}}
-    TT {core_clk {189.76 320.31} cfg_clk {57.72 74.68}}
-    FF {core_clk {149.77 265.62} cfg_clk {49.06 65.00}}
+  if {[regexp {^mean (\S+) ([0-9.]+)$} $line -> clock value]} {
+    dict set means $clock $value
+  } elseif {[regexp {^insertion (\S+) ([0-9.]+) ([0-9.]+)$} $line -> clock low high]} {
+    dict set insertion $clock [list $low $high]
+  } elseif {[regexp {^slack (\S+) (in|out) (setup|hold) (-?[0-9.]+) (\S+) (\S+)$} $line -> interface direction check slack]} {
+    dict set block_slacks $interface $direction $check $slack
+  } else {
+    stop "unparsed line of $block_summary: $line"
   }
 }
+close $channel
+foreach clock {core_clk cfg_clk} {
+  if {![dict exists $means $clock] || ![dict exists $insertion $clock]} {
+    stop "no mean or insertion of $clock in $block_summary"
+  }
+}
+set core_mean [dict get $means core_clk]
+set cfg_mean [dict get $means cfg_clk]
+
 set channel [open $liberty]
 set text [read $channel]
 close $channel
@@ -48,11 +70,17 @@ foreach clock {core_clk cfg_clk} {
     }
     lappend found [expr {$type eq "min_clock_tree_path" ? min($rise, $fall) : max($rise, $fall)}]
   }
-  lassign [dict get $recorded $top_stepping $top_corner $clock] low high
+  lassign [dict get $insertion $clock] low high
   lassign $found view_low view_high
   if {abs($view_low - $low) > 0.01 || abs($view_high - $high) > 0.01} {
-    stop "$clock insertion in $liberty is [format %.2f $view_low] / [format %.2f $view_high] ps, not the recorded $low / $high ps"
+    stop "$clock insertion in $liberty is [format %.2f $view_low] / [format %.2f $view_high] ps, not the routed block's $low / $high ps"
   }
+}
+
+# VIEW CORRECTIONS
+source $corrections_file
+if {![dict exists $corrections $top_corner]} {
+  stop "no view corrections for $top_corner in $corrections_file"
 }
 
 # DESIGN AND CONSTRAINTS
@@ -95,64 +123,33 @@ if {[llength $unexpected]} {
 }
 
 # PORT PATHS
-set interfaces [list \
-  m_axi in [get_ports -filter "direction == input" m_axi_*] \
-  m_axi out [get_ports -filter "direction == output" m_axi_*] \
-  job_cpl in [get_ports {job_valid job_data[*] cpl_ready}] \
-  job_cpl out [get_ports {job_ready cpl_valid cpl_data[*]}] \
-  reg in [get_ports -filter "direction == input" reg_*] \
-  reg out [get_ports -filter "direction == output" reg_*] \
-  scan in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}] \
-  scan out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}] \
-  scan_cfg in [get_ports {scan_in[8]}] \
-  scan_cfg out [get_ports {scan_out[8]}]]
-
+# A group fails on a negative slack, and where the top, with the correction, sees more than 1 ps
+# more slack than the routed block.
+if {[catch {group_slacks $out ${top_stepping}_$top_corner} slacks]} {
+  stop $slacks
+}
 set lines {}
 set failed 0
-foreach {interface direction ports} $interfaces {
-  foreach {check delay} {setup max hold min} {
-    set report $out/${top_stepping}_${top_corner}_${interface}_${direction}_$check.rpt
-    set side [expr {$direction eq "in" ? "-from" : "-to"}]
-    report_checks $side $ports -path_delay $delay -format full_clock_expanded -digits 1 > $report
-
-    set channel [open $report]
-    set paths {}
-    set starts 0
-    set start ""
-    set end ""
-    foreach line [split [read $channel] \n] {
-      if {[regexp {^Startpoint: (\S+)} $line -> start]} {
-        incr starts
-      }
-      regexp {^Endpoint: (\S+)} $line -> end
-      if {[regexp {^\s*(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)$} $line -> slack]} {
-        lappend paths [list $slack $start $end]
-        set start ""
-        set end ""
-      }
-    }
-    close $channel
-    if {![llength $paths]} {
-      stop "no $check path in $report"
-    }
-    if {$starts != [llength $paths]} {
-      stop "$starts paths but [llength $paths] slacks in $report"
-    }
-    lassign [lindex [lsort -real -index 0 $paths] 0] slack start end
-    set status [expr {$slack < 0 ? "FAIL" : "PASS"}]
-    if {$slack < 0} {
-      incr failed
-    }
-    lappend lines "$status $top_stepping $top_corner $interface $direction $check $slack $start $end"
+foreach found $slacks {
+  lassign $found interface direction check slack start end
+  if {![dict exists $block_slacks $interface $direction $check]} {
+    stop "no block slack for $interface $direction $check in $block_summary"
   }
+  set block_slack [dict get $block_slacks $interface $direction $check]
+  set status PASS
+  if {$slack < 0 || $slack > $block_slack + 1.0} {
+    set status FAIL
+    incr failed
+  }
+  lappend lines "$status $top_stepping $top_corner $interface $direction $check $slack $block_slack $start $end"
 }
 
 set channel [open $summary w]
-puts $channel "# generated by checks/top/top_timing.tcl from $liberty"
+puts $channel "# generated by checks/top/top_timing.tcl from $liberty and $block_summary"
 puts $channel "# unconstrained: the two reset pins and $constant_outputs outputs without an arc in the view"
 puts $channel [join $lines \n]
 close $channel
 puts [join $lines \n]
 if {$failed} {
-  stop "$failed of [llength $lines] checks with negative slack at $top_corner"
+  stop "$failed of [llength $lines] checks with negative slack or a view more optimistic than the block at $top_corner"
 }
