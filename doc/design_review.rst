@@ -295,9 +295,10 @@ run that show it.
      - The integration notes give the mean arrival per clock, corner and
        stepping, the registers it is taken over, the rule for aligning the
        fabric's registers to it and the window the routed block allows.
-       ``make top-timing`` times a small top on both steppings' SS and FF
-       views with the budgets counted from that mean, and every port meets.
-     - ``make top-timing``, on run r23's views
+       ``make top-timing`` measures that mean on the database of the views,
+       times a small top on both steppings' SS and FF views with the budgets
+       counted from it and the view corrections, and every port meets.
+     - ``make top-timing``, on the views of runs r24 and r25
 
 Requests that meet
 ------------------

@@ -984,7 +984,8 @@ The first stepping's flow does not always give the same database. Its clock
 repair stage ends with ``optimize_mirroring``, which breaks ties of equal
 wire length in an order set by the memory addresses of the nets that the
 stage makes, and those addresses change from session to session (run r26).
-Two outcomes have been built and signed off. They differ in the orientation
+Two outcomes have been built and signed off, and run r26 made two more at
+that stage, with one flop mirrored as well. They differ in the orientation
 of two chain buffers of ``ring.ring2.macro``, and every later stage differs
 from there on.
 

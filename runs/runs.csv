@@ -27,3 +27,5 @@ r23,5d0fa96 (make gds on 4a667cc),4,sign-off,65001,10.0,0.0,10.1,0,0,11442,relea
 r23-eco,5d0fa96 (base r23),4,sign-off,,8.3,,3.8,,0,11447,second stepping built from r23's routed database in three rounds: 33/4/1 pins over 75 ps at each start; 26/4/2 buffers; 0 markers; SIGNOFF PASS; 32 added (0.039%) and 0 moved; every figure equal to r20; route paused 10 min for memory while the first stepping's signoff ran
 r24,352476a (make gds on 69151fe; make eco on 47cef1a),4,sign-off,82410,10.1,0.0,10.0,0,0,11442,release 1.1 run from a clean checkout beside the lock: clock repair mirrored two ring2 chain buffers the other way from r23 and every later stage differs (wire 600780 um as a build on another machine); SIGNOFF PASS under --release (lock and record pass); sources four-state and scan shift pass; figures and idle power not finished in the session
 r24-eco,352476a (make eco on 47cef1a; base r24),4,sign-off,82447,9.6,,4.5,,0,11448,second stepping from r24's first stepping: 31/16/7 pins over 75 ps; 25/10/2 buffers; round 1 stopped on DRT-1231 at a kept scan-enable net and its retry (after the escaped-name fix) left 163 markers that round 2 cleared; 37 added (0.045%) and 0 moved; SIGNOFF FAIL under --release on electrical (5 pins over 75 ps on the input port nets of job_data[33] and job_data[25])
+r25,89519e9 (make eco; base r24),4,sign-off,82450,9.5,,4.4,,0,11448,second stepping from r24's first stepping with port buffers and route attempts in sessions of their own: 31/11/2 pins over 75 ps; 28/10/2 buffers (3 at ports); round 1 stopped on DRT-1231 at the kept scan-enable net again and attempt 2 in a new session routed clean; 40 added (0.049%) and 0 moved; SIGNOFF PASS (not --release) once the stale pending row was removed
+r26,89519e9 (flow of 69151fe),4,clock repair,,,,,,,,probe of the clock repair stage on r24's tree database: optimize_mirroring breaks a tie of equal wire length between two ring2 chain buffers in the hash order of net pointers; 10 full runs gave four databases; 40 runs of the command alone in new sessions all gave r24's
