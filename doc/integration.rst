@@ -397,7 +397,7 @@ A group fails on a negative slack, and where the top sees more than 1 ps more
 slack than the routed block. It was seen to fail on a budget 100 ps too
 large (``m_axi_wready``, -53.1 ps at SS), on the second stepping's SS view in
 the first stepping's folder (insertion 259.93 / 422.02 ps against 259.80 /
-421.87 ps), and without corrections, where all 40 groups of each stepping
+421.87 ps), and without corrections, where all 40 checks of each stepping
 failed as optimistic.
 
 View corrections
@@ -818,7 +818,8 @@ stepping's name.
      - Abstract with outline, pins and blockages on M1 to M7
      - ``write_abstract_lef -bloat_occupied_layers``
    * - ``_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - Timing model of ``func`` at each corner
+     - Timing model of ``func`` at each corner, without derate (see View
+       corrections)
      - ``write_timing_model``
    * - ``.v``
      - Final netlist

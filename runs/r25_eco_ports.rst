@@ -131,3 +131,6 @@ With the row removed, the second run gave:
 
 Not run on r25: ``--release`` (r25 is not a clean checkout), and the
 first stepping's checks, which are r24's.
+
+``runs/r25_final.png`` shows r25's final database, drawn by the scripts of
+``make picture`` with ``PICTURE_ODB`` set to it.
