@@ -73,13 +73,14 @@ Release 1.1 settles what that status rests on:
   drawn layout. With the SRAM models scaled to the corner as the kit's own cells scale, read data
   of eight SRAMs misses setup at SS by up to 58.4 ps (known weaknesses).
 - `signoff run --only drc --seed N` for N from 1 to 10 found nothing beyond the stock classes on
-  r24's first stepping (233 of the die's 442 windows covered together) and seeds 1 to 5 on run r25's second stepping found nothing beyond the stock classes either (210 windows together); seeds 6 to 10 were still running when this README was written. The `signoff`
+  r24's first stepping (233 of the die's 442 windows covered together) and nothing beyond them on run r25's second stepping either (234 windows together). The `signoff`
   runs themselves check 89 windows each.
 - Run r27 repeats the clock repair stage on r24's tree database until it gives r23's outcome (on
   the fourth try, a database equal to r24's apart from the two chain buffers) and builds the first
-  and the second stepping from it with the current scripts. It had not finished when this README
-  was written, so the second stepping is signed off with the current ECO scripts from r24's
-  outcome only.
+  and the second stepping from it with the current scripts. Its first stepping's route came out
+  with 601,709 um of wire, r23's figure to the micron. Its second stepping had not finished when
+  this README was written, so the second stepping is signed off with the current ECO scripts from
+  r24's outcome only (`runs/r27_r23_outcome.rst`).
 
 First stepping (`signoff/cygnus_ser.toml`), release run r24.
 
