@@ -129,6 +129,11 @@ With the row removed, the second run gave:
      - 37 (0.045%)
      - 40 (0.049%)
 
+``signoff run --only drc --seed N`` for N from 1 to 10 on r25's GDS, each
+with its own ``--out``, passed every time with no marker beyond the stock
+classes (35,389 to 37,765 stock markers a run), and the ten runs covered 234
+of the die's 442 windows together (89 each).
+
 Not run on r25: ``--release`` (r25 is not a clean checkout), and the
 first stepping's checks, which are r24's.
 
