@@ -38,5 +38,12 @@ signed off as r19 and r23.
 Second stepping
 ---------------
 
-``make eco`` started at 23:49 UTC and had not finished when this record was
-written.
+``make eco`` started at 23:49 UTC. Its first round started from 33 pins over
+75 ps, as r20's did, added 26 cells on 43 nets (r20: 26), buffered no port
+net and split one load (``wire29756/A``, which r19 also had). Its route ran
+in one attempt, with no DRT-1231 on this outcome, and ended with no marker
+(389, 229, 225, 0). The second round started from 4 pins over 75 ps (r20: 4)
+and added 4 cells on 6 nets. The session stopped during that round's route,
+which ended the run, so r27's second stepping was neither finished nor
+signed off. Its build folder keeps every finished stage, and ``make eco``
+starts again from the second round.

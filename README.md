@@ -78,8 +78,9 @@ Release 1.1 settles what that status rests on:
 - Run r27 repeats the clock repair stage on r24's tree database until it gives r23's outcome (on
   the fourth try, a database equal to r24's apart from the two chain buffers) and builds the first
   and the second stepping from it with the current scripts. Its first stepping's route came out
-  with 601,709 um of wire, r23's figure to the micron. Its second stepping had not finished when
-  this README was written, so the second stepping is signed off with the current ECO scripts from
+  with 601,709 um of wire, r23's figure to the micron. Its second stepping ran two of its three rounds
+  as r20's did (33 and 4 pins over 75 ps, 26 and 4 cells, no port net, no DRT-1231) and was cut by
+  the end of the session, so the second stepping is signed off with the current ECO scripts from
   r24's outcome only (`runs/r27_r23_outcome.rst`).
 
 First stepping (`signoff/cygnus_ser.toml`), release run r24.
@@ -239,7 +240,7 @@ checks or by reasoning, and are not fixed.
 - The second stepping has been signed off with the current ECO scripts from one outcome of the
   first stepping, r24's (run r25). From r23's outcome it was signed off with release 1.0's ECO
   scripts (runs r20 and r23), and run r27, which builds it from that outcome with the current
-  scripts, had not finished when this README was written.
+  scripts, was cut by the end of the session in its second round.
 - The SRAM clock lead, a construction aim of the tree, is 54 to 103 ps in r24 (3 of 16 SRAMs within
   the aim of 40 to 60 ps) after the routed repair's Vt trim. The taps are chosen at the clock tree, and
   the registers' arrivals grow more than the taps' through repair and routing, and the chains'
