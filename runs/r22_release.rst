@@ -68,4 +68,4 @@ folder did not survive: the next session's machine was new, with an empty
 cache, so r22 could not be resumed. Its second stepping, that stepping's
 sign-off and change count, and ``make views`` never ran, and no figure of
 r22 beyond those above exists. Run r23 repeats the release run from a new
-clean checkout (``runs/r23_release.rst``).
+clean checkout (run record r23).

@@ -4,7 +4,7 @@ Run r23: the release run from a clean checkout
 Run r23 builds release 1.0 from a fresh clone with an empty build folder,
 on a machine whose cache held nothing of earlier runs. It repeats run r22,
 which a session's end stopped in the second stepping
-(``runs/r22_release.rst``).
+(run record r22).
 
 What ran
 --------

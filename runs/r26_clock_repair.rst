@@ -5,7 +5,7 @@ Run r26 repeats the clock repair stage (``flow/scripts/clock_repair.tcl``)
 on r24's clock tree database (``6_1_tree.odb``), with dumps of the
 placement after each command, to find why the chain buffers
 ``sram_tap_ring_ring2_macro_5`` and ``_6`` come out mirrored one way in r19,
-r22 and r23 and the other way in r24 (``runs/r24_release.rst``). It ran on
+r22 and r23 and the other way in r24 (run record r24). It ran on
 the machine of r24, in a scratch folder outside the repository, one session
 at a time.
 

@@ -3,7 +3,7 @@ Run r27: the second stepping from a first stepping with r23's outcome
 
 Run r27 builds a first stepping with the outcome of r19 and r23, and the
 second stepping from it with the current ECO scripts, so that both outcomes
-of the first stepping (``runs/r26_clock_repair.rst``) have run them. It runs
+of the first stepping (run record r26) have run them. It runs
 in a clone of commit 89519e9 on the machine of r24, with r24's databases up
 to the clock tree (``6_1_tree.odb``) copied in and every later stage built
 by ``make``.
@@ -44,6 +44,31 @@ net and split one load (``wire29756/A``, which r19 also had). Its route ran
 in one attempt, with no DRT-1231 on this outcome, and ended with no marker
 (389, 229, 225, 0). The second round started from 4 pins over 75 ps (r20: 4)
 and added 4 cells on 6 nets. The session stopped during that round's route,
-which ended the run, so r27's second stepping was neither finished nor
-signed off. Its build folder keeps every finished stage, and ``make eco``
-starts again from the second round.
+which ended that session, so r27's second stepping was neither finished nor
+signed off then. Its build folder kept every finished stage.
+
+End of the run
+--------------
+
+The next session resumed ``make eco`` at 01:02 UTC in a new clone of commit
+b184674, whose flow and ECO scripts equal those of 89519e9; the content
+stamps took every finished stage as built and the second round started from
+its extraction. Its route ran in one attempt and ended with no marker:
+
+::
+
+   eco route: 4 pins over the transition limit, worst hold 5.1 ps, worst setup 9.8 ps
+   [INFO RSZ-0038] Inserted 4 buffers in 2 nets.
+   eco route: 0 port nets buffered next to their ports
+   eco route: 4 cells added, 0 resized, 0 moved, 6 nets to route
+   eco route: detailed route done in 1 attempts
+       Completing 100% with 0 violations.
+
+The release run r28, started beside it at 01:01 UTC from a clean checkout of
+b184674, came out of its clock repair with r23's outcome (``_5`` R0, ``_6``
+MY, the flop R180), so r28 builds the second stepping from that outcome with
+the same scripts and signs it off under ``--release``. r27 was therefore
+stopped at 01:42 UTC once its second round was written, before its third
+round's route would have met r28's detailed route on the machine's memory.
+r27's second stepping was not finished and has no ``signoff`` run of its
+own; its build folder keeps its first two rounds.

@@ -29,4 +29,6 @@ r24,352476a (make gds on 69151fe; make eco on 47cef1a),4,sign-off,82410,10.1,0.0
 r24-eco,352476a (make eco on 47cef1a; base r24),4,sign-off,82447,9.6,,4.5,,0,11448,second stepping from r24's first stepping: 31/16/7 pins over 75 ps; 25/10/2 buffers; round 1 stopped on DRT-1231 at a kept scan-enable net and its retry (after the escaped-name fix) left 163 markers that round 2 cleared; 37 added (0.045%) and 0 moved; SIGNOFF FAIL under --release on electrical (5 pins over 75 ps on the input port nets of job_data[33] and job_data[25])
 r25,89519e9 (make eco; base r24),4,sign-off,82450,9.5,,4.4,,0,11448,second stepping from r24's first stepping with port buffers and route attempts in sessions of their own: 31/11/2 pins over 75 ps; 28/10/2 buffers (3 at ports); round 1 stopped on DRT-1231 at the kept scan-enable net again and attempt 2 in a new session routed clean; 40 added (0.049%) and 0 moved; SIGNOFF PASS (not --release) once the stale pending row was removed
 r26,89519e9 (flow of 69151fe),4,clock repair,,,,,,,,probe of the clock repair stage on r24's tree database: optimize_mirroring breaks a tie of equal wire length between two ring2 chain buffers in the hash order of net pointers; 10 full runs gave four databases; 40 runs of the command alone in new sessions all gave r24's
-r27,89519e9 (clock repair repeated on r24's tree),4,eco round 2,,,,,,,,first stepping with r23's outcome (fourth try of clock repair; equal to r24's but for the two ring2 chain buffers) routed to 601709 um as r19 and r23; second stepping round 1 33 pins and 26 cells with no DRT-1231 and 0 markers; round 2 4 pins and 4 cells; cut by the end of the session during round 2's route
+r27,89519e9 (clock repair repeated on r24's tree),4,eco round 2,,,,,,,,first stepping with r23's outcome (fourth try of clock repair; equal to r24's but for the two ring2 chain buffers) routed to 601709 um as r19 and r23; second stepping round 1 33 pins and 26 cells with no DRT-1231 and 0 markers; round 2 4 pins and 4 cells; resumed next session in a clone of b184674: round 2 routed in one attempt with 0 markers; stopped by hand after round 2 once release run r28 gave r23's outcome; not signed off
+r28,b184674 (make signoff SIGNOFF_ARGS=--release),4,sign-off,82405,10.0,0.0,10.1,0,0,11442,release 1.1 run from a clean checkout beside the lock: clock repair gave r23's outcome; DEF and netlist equal r23's byte for byte (wire 601709 um); SIGNOFF PASS under --release (lock and record pass); scan shift four-state figures idle power 8.3% views top-timing clock-budget and margins pass; DRC seeds 1 to 10 pass (237 of 442 windows)
+r28-eco,b184674 (make signoff SIGNOFF_ARGS=--release; base r28),4,sign-off,82437,8.3,,3.8,,0,11447,second stepping from r23's outcome with the current ECO scripts: 33/4/1 pins over 75 ps; 26/4/2 cells; no port net; no DRT-1231; 0 markers; DEF and netlist equal r23's second stepping byte for byte; 32 added (0.039%) and 0 moved; worst slew 74.9 ps; SIGNOFF PASS under --release
