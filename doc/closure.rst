@@ -22,7 +22,7 @@ following.
   r25 the second attempt after DRT-1231 routed clean where r24's retry left 163 markers
   (run record r25).
 - The first stepping has more than one outcome, and the two that were built are both signed off
-  (r19 and r23 in release 1.0, r24 in release 1.1). Its clock repair stage ends with ``optimize_mirroring``, which breaks a tie of equal
+  (r19 and r23 in release 1.0, r24 and r28 in release 1.1). Its clock repair stage ends with ``optimize_mirroring``, which breaks a tie of equal
   wire length between two chain buffers of ``ring.ring2.macro`` in the order of a hash table keyed by
   net pointers, and the stage's new nets land at other addresses in every session
   (run record r26). The first stepping tapes out from its base database and no
@@ -58,8 +58,8 @@ following.
   came out so (run records r27 and r28).
 - ``signoff run --only drc --seed N`` for N from 1 to 10 found nothing beyond the stock classes on
   r24's first stepping (233 of the die's 442 windows covered together), on r25's second stepping
-  (234 windows) and on r28's first stepping (237 windows with the release run's own), and on seeds 1 to 4 of
-  r28's second stepping (206 windows with the release run's own), written while seeds 5 to 10 ran. The ``signoff`` runs themselves check 89 windows each.
+  (234 windows) and on r28's first stepping (237 windows with the release run's own), and on r28's second
+  stepping (238 windows). The ``signoff`` runs themselves check 89 windows each.
 
 Make targets
 ------------

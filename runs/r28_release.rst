@@ -22,7 +22,7 @@ What ran
    make views-base                        04:09 to 04:13 (beside make eco)
    make views-eco, make top-timing        05:51 to 05:59 (beside the second stepping's signoff)
    make margins and make clock-budget     06:15 to 06:25, side by side
-   signoff run --only drc --seed N        first stepping 03:09 to 05:11, second from 05:52
+   signoff run --only drc --seed N        first stepping 03:09 to 05:11, second 05:52 to 06:57
 
 The script that started ``make signoff`` was to run the four later checks
 one after another once it ended. It was ended by hand at 04:46 UTC, with
@@ -205,8 +205,7 @@ DRC seeds
 
    first stepping   seeds 1 to 10   pass, 0 violations each, 35,313 to 37,481 stock markers
                     with the release run's own: 237 of the die's 442 windows
-   second stepping  seeds 1 to 4    pass, 0 violations each, 35,298 to 37,476 stock markers
-                    with the release run's own: 206 windows
+   second stepping  seeds 1 to 10   pass, 0 violations each, 35,298 to 37,476 stock markers
+                    with the release run's own: 238 windows
 
-Seeds 5 to 10 of the second stepping were still running when this record
-was written.
+The second stepping's seeds ended at 06:57 UTC.

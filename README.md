@@ -25,11 +25,11 @@ count. The first stepping's clock repair has two outcomes (run record r26). r28 
 1.0's runs r19 and r23, with the same DEF and netlist as r23, and built its second stepping from it;
 the other outcome, r24's, has its second stepping signed off with the same ECO scripts in run r25
 (`signoff run`, PASS, within 2% of the record). `signoff run --only drc --seed N` for N from 1 to 10
-found nothing beyond the kit's stock classes on r28's first stepping (237 of the die's 442 windows
-with the release run's own) and on seeds 1 to 4 of its second stepping, written while seeds 5 to 10
-ran (run record r28). Nothing is open in `signoff`. Every figure on an SRAM path, the power and the
-IR drop are estimates, because the kit's SRAMs have one typical model, and with that model scaled to
-the corner eight SRAMs' read data misses setup at SS (known weaknesses).
+found nothing beyond the kit's stock classes on either of r28's steppings (237 and 238 of the die's
+442 windows with the release run's own; run record r28). Nothing is open in `signoff`. Every figure
+on an SRAM path, the power and the IR drop are estimates, because the kit's SRAMs have one typical
+model, and with that model scaled to the corner eight SRAMs' read data misses setup at SS (known
+weaknesses).
 
 ## Targets and figures
 
