@@ -30,6 +30,11 @@ the design review's cases 28 to 37 give the faults found in it.
 - After the route repair's Vt swaps the compact runs the second stepping's buffering and
   incremental route in three rounds on its own database, and its input port nets are held through
   every repair so that each port drives its port buffer alone (``make port-buffers``).
+- Run r30 built the mended tree. Its first routed round split one clock load and buffered one
+  data net, rounds 2 and 3 found nothing left, and ``signoff`` gave SIGNOFF PASS with setup
+  +15.5 ps at SS, hold +3.8 ps at FF and +29.7 ps at SS with 10 ps of uncertainty, data transition
+  74.9 ps, clock transition 36.4 ps, port register skew 34.1 ps and IR drop 1.45%. Every project
+  check passed on it, and its ``--record`` run wrote the compact's figures (run record r30).
 
 Release 1.1
 -----------
@@ -232,7 +237,9 @@ constants in ``checks/sram_margins.py`` are the kit's Liberty table points.
    * - ``make eco-changes`` (``checks/eco_changes.tcl``)
      - limits of 0%, a missing database and a file that is no database
    * - ``make ci-flow`` (``checks/floorplan_check.tcl``)
-     - the databases of run r15 (core equal to the die, bottom row removed)
+     - the databases of run r15 (core equal to the die, bottom row removed), and the first stepping's databases judged against the compact's settings (utilization 52.00% against 58%)
+   * - ``make port-buffers`` (``checks/port_buffers.tcl``)
+     - the first stepping's final database of run r28, whose repair put a hold buffer before the port buffer on 426 of 459 inputs, and a level that does not hold its port nets
    * - ``make views`` (``flow/scripts/views_check.py``)
      - a pin order file with one pin deleted, an FF Liberty replaced by the SS one, a missing LEF and an unparsed pin line
    * - ``make margins`` (``checks/sram_margins.tcl``, ``.py``)
@@ -289,9 +296,8 @@ Known weaknesses
 These were found by probes, by the testbench's authors, by the reviewers, by the project's own
 checks or by reasoning, and are not fixed.
 
-- The compact derivative is not signed off. Run r29 failed on its clock tree, and run r30, with
-  the mended tree, had not finished its routed rounds and sign-off when release 1.2's notes were
-  last written. No release run of release 1.2 has been made.
+- The compact derivative signs off with thin margins: hold +3.8 ps at FF and data transition
+  74.9 ps against 75 ps (run r30). A change anywhere in its flow may cost either.
 - The compact's timing-driven global placement diverges in its last pass and reverts to an
   iteration at 0.18 to 0.21 overflow in every setting tried that keeps its repair, and detailed
   placement legalizes from there (design review, case 34).

@@ -48,6 +48,82 @@ split the clock load with a BUFx12f halfway:
 The round's first route attempt stopped on DRT-1231 at a kept scan-enable
 pin, as in runs r24 and r25, and the second attempt, from the round's
 database, routed with no violation (179 markers after its first pass, 0 at
-the end). The session ended while round 2 read its fresh extraction, so
-rounds 2 and 3, the fill, the GDS, the sign-off and the project's checks of
-r30 did not run.
+the end).
+
+Rounds 2 and 3, fill and GDS
+----------------------------
+
+The session that ran round 1 ended while round 2 read its fresh extraction.
+The next session ran rounds 2 and 3, the fill and the GDS by the same
+scripts from round 1's database (13:35 to 13:41 UTC). Neither round found
+anything to repair, and each wrote its input through unchanged:
+
+::
+
+   eco route: 0 pins over the transition limit, worst hold 3.8 ps, worst setup 15.5 ps
+   eco route: nothing left to repair, database written unchanged
+
+The feed-point script, run on the final database, wrote
+``signoff/cygnus_ser_compact.sources.toml`` unchanged.
+
+Sign-off
+--------
+
+``signoff run signoff/cygnus_ser_compact.toml`` passed every check but
+``record``, which found no row for the compact in ``runs/signoff.csv``:
+
+::
+
+   slack   setup/func/SS  0.015548 ns, fetch.read_read[0]$_SDFFE_PP0P_/QN to fetch.rsp_data_reg[35]$_DFFE_PP_/D
+   slack   hold/func/FF   0.003814 ns, ring.first_strobe[11]$_DFFE_PP_/QN to fetch.stream_bank[7].data[245]$_DFF_P_/SI
+   slack   hold/func/SS   0.029717 ns, ring.end_length[11]$_DFFE_PP_/QN to encoder.a_value[147]$_SDFF_PP0_/SI
+   electrical slew/func/SS  0 pins over; worst place29931/A 0.07488 ns (at most 0.075)
+   clocks  slew/func/TT   36.37 ps (at most 60); port_skew/func/SS/core_clk 0.034141 ns (at most 0.05)
+   ir      drop/VDD 1.0169 %, drop/VSS 1.448 % (at most 3)
+   SIGNOFF FAIL cygnus_ser_compact (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+LVS, DRC (0 markers beyond the stock classes), routing (0 opens, shorts and
+rule violations), power (116.3 mW at TT on the workload) and the bench,
+equivalence and gate-level runs passed. The die is 239.544 x 160.920 um
+(38,547 um2, 1.4886), with 88,612 standard cells of 11,959 um2: 65.1% of the
+core with the macros.
+
+A run with ``--record`` then wrote the compact's figures into
+``runs/signoff.csv``.
+
+Project checks
+--------------
+
+On r30's final database and its sign-off run's SPEF:
+
+::
+
+   four-state: PASS, 11 control outputs known in each of 200 cycles after reset
+   port_buffers: 459 inputs, farthest port buffer 8.7 um (limit 40 um), 0 failures
+   layout_figures: 0 targets failed (SLVT 6.11%, hold buffers 2.81% of cell area,
+     core_clk insertion mean 373.0 ps at SS against the aim of about 300)
+   scan-shift: PASS 9 chains, lengths 1552 1553 1552 1553 1553 1552 1553 1553 (core_clk) 118 (cfg_clk)
+   idle-power: idle 2.5 mW, load 28.9 mW, ratio 8.7% (limit 15%) PASS
+   PASS views of cygnus_ser_compact: 0 failed
+
+The checks across levels, run with ``STEPPINGS=cygnus_ser_compact`` on r30
+alone:
+
+::
+
+   top timing: PASS, 2 sessions
+   registers: 12548 paths, worst 13.1 ps (encoder.d_parts\[2\]$_DFFE_PP_), mean 11.8 ps
+   SRAMs: 16 paths, worst 16.2 ps (ring.ring3.macro)
+   PASS supply-induced jitter at most 16.2 ps, 20.0 ps allowed
+   0 SRAM slacks at or below zero in the nominal and lead-chain cases, 8 with the SRAM models scaled to the corner
+
+With the SRAM models scaled to the corner, the read data of
+``walker.descriptor_bank[1]`` misses setup at SS by 57.7 ps (63.6 ps in
+r28), the known weakness of the SRAM models.
+
+.. figure:: r30_final.png
+
+   Run r30's final layout, fill left out: the staging ring in the north-east,
+   the frame stack in the pocket under it, the schema tables along the south
+   edge, and the fetch unit (green), encoder (orange), shifter (red) and
+   walker (blue) in the logic region.

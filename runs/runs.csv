@@ -41,4 +41,4 @@ r29-keep03,2e1a4c3 (make trial-route; compact),4,trial route,,-122.6,-4481.6,,0,
 r29-keep0,2e1a4c3 (make trial-route; compact),4,trial route,,-371.6,-224869.5,,0,,,east end at 0.66 keeping no repair in placement: converged but 4545 pins over 75 ps and -321.6 ps placed
 r29-base,2e1a4c3 (make trial-route; first stepping),4,trial route,,-41.5,-5821.2,12.5,0,,10296,first stepping's floorplan through the same trial scripts for comparison: 5 extra iterations; its floorplan to detailed placement and tree databases equal r28's byte for byte
 r29,2e1a4c3 (make compact-cts; later stages by script),4,sign-off,89651,-12.7,,-0.5,0,0,12015,compact first build without the routed rounds: detailed route with no violation; signoff FAIL on clock pins only (fetch.data_clk branch buffers up to 164.6 ps at SS; 61.0 ps at a register at TT) and setup -12.7 ps and hold -0.46 ps; LVS DRC IR (1.42%) routing power pass; tree fixed in e12c764
-r30,e12c764 (make LEVEL=cygnus_ser_compact BUILD=build/r30 route; rounds by script from 57a6118),4,route repair,,17.8,,3.9,0,0,,compact with branch-point buffers beyond 20 um and a core_clk trunk repeater: worst clock pin 86.1 ps at global route (r29 195.8); detailed route 0 violations and 584125 um; 17 pins over 75 ps after route repair (one clock leaf at 77.7 ps); first round split the clock load (after two RSZ-3017 stops before the fix) and routed clean on its second attempt after DRT-1231; rounds 2 and 3 and sign-off not run
+r30,e12c764 (make LEVEL=cygnus_ser_compact BUILD=build/r30 route; rounds fill and GDS by script from 57a6118),4,sign-off,88612,15.5,0.0,3.8,0,0,11959,"compact with branch-point buffers beyond 20 um and a core_clk trunk repeater: worst clock pin 86.1 ps at global route (r29 195.8); detailed route 0 violations and 584125 um; 17 pins over 75 ps after route repair; round 1 split one clock load and buffered one data net and routed clean on its second attempt after DRT-1231; rounds 2 and 3 found nothing to repair; signoff passed all but record (no row), then SIGNOFF PASS with --record (setup +15.5 ps, hold FF +3.8 SS +29.7 ps, slew 74.9 ps, clock slew 36.4 ps, port skew 34.1 ps, IR 1.45%); four-state scan shift port-buffers figures idle power 8.7% views and top-timing pass"

@@ -20,6 +20,28 @@ cygnus_ser,setup_slack_ns,0.010004
 cygnus_ser,synth_cells,65001
 cygnus_ser,timed_endpoints,54022
 cygnus_ser,wire_length_um,601709
+cygnus_ser_compact,bench_cycles,120866
+cygnus_ser_compact,bench_idle_end_ns,2754
+cygnus_ser_compact,bench_idle_start_ns,254
+cygnus_ser_compact,bench_load_end_ns,120847
+cygnus_ser_compact,bench_load_start_ns,117074
+cygnus_ser_compact,bench_packed_bytes_per_kcycle,31348
+cygnus_ser_compact,bench_scalar_fields_per_kcycle,955
+cygnus_ser_compact,bench_string_bytes_per_kcycle,30853
+cygnus_ser_compact,cell_area_um2,11959.1
+cygnus_ser_compact,core_area_um2,38116.1
+cygnus_ser_compact,die_area_um2,38547.4
+cygnus_ser_compact,die_aspect,1.48859
+cygnus_ser_compact,excepted_endpoints,488
+cygnus_ser_compact,exceptions,21
+cygnus_ser_compact,hold_slack_ns,0.003814
+cygnus_ser_compact,max_delays_ns,1
+cygnus_ser_compact,period_ns,1
+cygnus_ser_compact,power_mw,116.327
+cygnus_ser_compact,setup_slack_ns,0.015548
+cygnus_ser_compact,synth_cells,65001
+cygnus_ser_compact,timed_endpoints,54022
+cygnus_ser_compact,wire_length_um,584152
 cygnus_ser_eco,bench_cycles,120866
 cygnus_ser_eco,bench_idle_end_ns,2754
 cygnus_ser_eco,bench_idle_start_ns,254

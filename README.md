@@ -21,15 +21,13 @@ SIGNOFF_ARGS=--release`, and `signoff` (the machine's sign-off command) gave SIG
 applicable). Every project check passed on r28's databases. Every figure on an SRAM path, the power
 and the IR drop are estimates, because the kit's SRAMs have one typical model (known weaknesses).
 
-Release 1.2 is in progress and has no release run yet. It adds the compact derivative,
+Release 1.2 is in progress and its release run has not ended. It adds the compact derivative,
 `cygnus_ser_compact`, on a 38,547 um2 die, built by the same flow, which now takes its settings by
-level. The first stepping's databases through global route equal r28's byte for byte, its detailed
-route was not repeated, and the second stepping was not rebuilt. CI covers the compact's
-floorplan. Its first build, r29, failed `signoff` only on clock transition and on setup
-(-12.7 ps) and hold (-0.5 ps), with LVS, DRC, IR and routing passing, and commit e12c764 mended its
-tree. Run r30 (commit e12c764, its routed rounds by the scripts of 57a6118 and the fix after it) was
-through its first round (routed clean on a second attempt after DRT-1231) when this README was written, and
-is not signed off. The compact's figures below come from r29 (2e1a4c3) and r30. `signoff/pending` is empty.
+level. Run r30 (commit e12c764 to detailed route, its routed rounds, fill and GDS by the scripts of
+89e260b) gave SIGNOFF PASS on the compact, and its figures are recorded in `runs/signoff.csv`; every
+project check passed on it. The release run r31 of commit 89e260b builds the three levels; in it the
+first stepping's clock repair mirrored one register the other way from r23's outcome (run record
+r26 gives the cause), so its final DEF will differ from r28's. `signoff/pending` is empty.
 
 ## Targets and figures
 
@@ -70,18 +68,18 @@ database, with 10 ps of hold uncertainty and a 75 ps transition limit.
 | Router violations, DRC, LVS; IR drop | none; 3% | none; 1.60% and 1.81% |
 
 Compact derivative (`signoff/cygnus_ser_compact.toml`): the first stepping's netlist on a smaller
-die with the second stepping's limits and no ECO (the plan, The compact derivative). Not signed off.
+die with the second stepping's limits and no ECO (the plan, The compact derivative).
 
-| Target | Limit | r29 (`signoff`, before the tree fix) | r30 (route repair) |
-|---|---|---|---|
-| Die area; width over height | at most 38,600 um2; 1.485 to 1.515 | 38,547 um2; 1.4886 | the same outline |
-| Setup at SS; hold at FF, 10 ps uncertainty | 0 ps | -12.7 ps; -0.5 ps | +17.8 ps; +3.9 ps |
-| Data and clock transition | 75 ps; 60 ps | clock pins to 164.6 ps; 61.0 ps | 16 data pins to 80.0 ps and 1 clock pin at 77.7 ps, all in round 1 |
-| Port register skew; IR drop | 50 ps; 3% | 33.5 ps; 1.42% | |
-| Router violations, DRC, LVS | none | none | detailed route 0 |
-| Utilization; cell area | reported | 65.2%; 12,015 um2 | |
-| Idle power; scan shift; four-state | 15%; pass; pass | 7.8%; pass; pass | |
-| Every input's only load its port buffer | within 40 um | pass, 10.0 um at most | 8.7 um at the clock repair |
+| Target | Limit | r30 (`signoff`) |
+|---|---|---|
+| Die area; width over height | at most 38,600 um2; 1.485 to 1.515 | 38,547 um2; 1.4886 |
+| Setup at SS; hold at FF and SS, 10 ps uncertainty | 0 ps | +15.5 ps; +3.8 and +29.7 ps |
+| Data and clock transition | 75 ps; 60 ps | 74.9 ps; 36.4 ps |
+| Port register skew; IR drop, VDD and VSS | 50 ps; 3% | 34.1 ps; 1.02% and 1.45% |
+| Router violations, DRC, LVS | none | none (DRC: stock classes only) |
+| Cells; cell area; utilization | reported | 88,612; 11,959 um2; 65.1% |
+| SLVT share; hold buffers; idle power | 35%; 10%; 15% | 6.11%; 2.81%; 8.7% |
+| Scan shift; four-state; inputs' only load their port buffers | pass; pass; within 40 um | pass; pass; 8.7 um at most |
 
 ## Using the repository
 
@@ -114,14 +112,16 @@ every run).
 
 Each is given in full in the closure notes, Known weaknesses.
 
-- The compact derivative is not signed off (Status). Its timing-driven global placement diverges
-  and reverts to an iteration at 0.18 overflow in every setting that keeps its repair (design
-  review, case 34). Its view corrections are measured on its own database, so the top-timing check
-  that the views are not more optimistic than the block holds for it by construction. The floorplan
-  check's input reach is measured to the nearest row, which every pin here meets within 1 um, so
-  the port buffers' 40 um reach rests on `make port-buffers`.
-- Since release 1.1 the first stepping was rebuilt only through global route and the second
-  stepping not at all; the release run of 1.2 is to show both equal to r28's.
+- The compact derivative signs off with thin margins: hold at FF +3.8 ps and data transition
+  74.9 ps against 75 (run r30). Its timing-driven global placement diverges and reverts to an
+  iteration at 0.18 overflow in every setting that keeps its repair (design review, case 34). Its
+  view corrections are measured on its own database, so the top-timing check that the views are
+  not more optimistic than the block holds for it by construction. The floorplan check's input
+  reach is measured to the nearest row, which every pin meets within 1 um, so the port buffers'
+  40 um reach rests on `make port-buffers`.
+- The first stepping's final DEF and netlist equal r28's only where clock repair gives r23's
+  outcome; since release 1.1 its databases were shown equal to r28's through global route (the
+  seventh repeat of clock repair), and the release run of 1.2 got another outcome.
 
 - SRAM models: the kit's SRAMs have one typical view and no layout, so every SRAM path, the load
   window's power and the IR drop are estimates; with the models scaled to the corner, read data of
