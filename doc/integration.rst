@@ -1080,5 +1080,120 @@ compact's view corrections on its own database, by the method of View
 corrections, and writes the corrections to
 ``build/top/cygnus_ser_compact_SS_corrections.tcl`` and
 ``_FF_corrections.tcl``, because the fixed corrections above hold for the
-two steppings only. Those figures are given here from the release run of
-release 1.2, which has not been made.
+two steppings only. The figures below come from run r30, the compact's signed-off database
+(run record r30); the release run of release 1.2 is to repeat them.
+
+.. list-table:: Compact derivative, mean register arrival (run r30)
+   :header-rows: 1
+
+   * - Clock
+     - Measure
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``
+     - from the pin, as ``make top-timing``
+     - 337.8 ps
+     - not measured
+     - 219.9 ps
+   * - ``core_clk``
+     - port registers with the BUFx2, as ``signoff`` clocks
+     - 347.7 ps
+     - 267.0 ps
+     - 224.3 ps
+   * - ``core_clk``
+     - late and derated, as ``make figures``
+     - 373.0 ps
+     - not measured
+     - 239.7 ps
+   * - ``cfg_clk``
+     - from the pin, as ``make top-timing``
+     - 82.3 ps
+     - not measured
+     - 56.2 ps
+   * - ``cfg_clk``
+     - port registers with the BUFx2, as ``signoff`` clocks
+     - 92.1 ps
+     - 71.2 ps
+     - 60.6 ps
+   * - ``cfg_clk``
+     - late and derated, as ``make figures``
+     - 100.2 ps
+     - not measured
+     - 65.6 ps
+
+The compact's view corrections in ps, as ``make top-timing`` measured them
+on r30's database, by which a top tightens each group's budget:
+
+.. list-table:: Compact derivative, view corrections (run r30)
+   :header-rows: 1
+
+   * - Group
+     - Direction
+     - SS setup
+     - SS hold
+     - FF setup
+     - FF hold
+   * - ``m_axi``
+     - in
+     - 34
+     - 27
+     - 19
+     - 18
+   * - ``m_axi``
+     - out
+     - 26
+     - 53
+     - 18
+     - 31
+   * - ``job_cpl``
+     - in
+     - 16
+     - 24
+     - 11
+     - 18
+   * - ``job_cpl``
+     - out
+     - 35
+     - 53
+     - 22
+     - 31
+   * - ``reg``
+     - in
+     - 29
+     - 12
+     - 18
+     - 9
+   * - ``reg``
+     - out
+     - 10
+     - 33
+     - 8
+     - 19
+   * - ``scan``
+     - in
+     - 27
+     - 24
+     - 19
+     - 18
+   * - ``scan``
+     - out
+     - 35
+     - 53
+     - 22
+     - 31
+   * - ``scan_cfg``
+     - in
+     - 13
+     - 13
+     - 9
+     - 9
+   * - ``scan_cfg``
+     - out
+     - 10
+     - 35
+     - 7
+     - 19
+
+With them every group of the compact meets at the top, 3.0 to 3.9 ps below
+the routed block's slack (``make top-timing``, run r30).
