@@ -241,13 +241,13 @@ constants in ``checks/sram_margins.py`` are the kit's Liberty table points.
    * - ``make port-buffers`` (``checks/port_buffers.tcl``)
      - the first stepping's final database of run r28, whose repair put a hold buffer before the port buffer on 426 of 459 inputs, and a level that does not hold its port nets
    * - ``make views`` (``flow/scripts/views_check.py``)
-     - a pin order file with one pin deleted, an FF Liberty replaced by the SS one, a missing LEF and an unparsed pin line
+     - a pin order file with one pin deleted, an FF Liberty replaced by the SS one, a missing LEF and an unparsed pin line; for the compact, the first stepping's pin order file in its folder (abstract 239.544 x 160.92 um against a die of 253.368 x 169.560 um)
    * - ``make margins`` (``checks/sram_margins.tcl``, ``.py``)
-     - a missing database, an SDC with a false path into an SRAM, a chain derate that does not act, an SRAM derate that moves the read delay by the wrong share, and a summary with a missing report, a failed line or a negative slack
+     - a missing database, an SDC with a false path into an SRAM, a chain derate that does not act, an SRAM derate that moves the read delay by the wrong share, and a summary with a missing report, a failed line or a negative slack; for the compact, its database with the first stepping's sign-off SPEF (SRAM lead 64.10 ps against 74.9 ps in its figures)
    * - ``make clock-budget`` (``checks/clock_budget/``)
-     - buffer rates simulated for a smaller step than the computed supply step, and an RVT rate of 20%
+     - buffer rates simulated for a smaller step than the computed supply step, and an RVT rate of 20%; for the compact, its database with the first stepping's IR results (no IR figure for its split clock buffer)
    * - ``make top-timing`` (``checks/top/top_timing.sh``)
-     - a budget 100 ps too large (-53.1 ps), the second stepping's SS view in the first stepping's folder (insertion off by 0.15 ps), the views without their corrections (every group optimistic), and earlier a missing Liberty view and constraints without the register port's budgets
+     - a budget 100 ps too large (-53.1 ps), the second stepping's SS view in the first stepping's folder (insertion off by 0.15 ps), the views without their corrections (every group optimistic), and earlier a missing Liberty view and constraints without the register port's budgets; for the compact, the first stepping's SS view in its folder (insertion 259.80 / 421.87 ps against 255.69 / 391.48 ps)
    * - ``make eco-route-test`` (``tests/eco_route/route_retry.tcl``)
      - the route retry allowed one attempt, a cell whose input is covered by obstructions (listed without an access point), a retry that goes on from the failed session's state, port nets left unbuffered, and the earlier capture of the over-limit report
 
