@@ -20,7 +20,10 @@ the design review's cases 28 to 37 give the faults found in it.
   floorplan, taps, grid, placements and clock tree databases equal release run r28's byte for byte.
   Its clock repair has the outcomes of run record r26; its seventh repeat in run r30 gave r28's
   database byte for byte, and global route on it gave r28's DEF and route guides byte for byte
-  (the database file itself differs). Its detailed route and later stages were not repeated.
+  (the database file itself differs). Its detailed route and later stages were not repeated on
+  that database. In release run r31 the clock repair gave a third of run r26's outcomes (one
+  register mirrored the other way), so r31 cannot show the final DEF and netlist equal to r28's
+  (run record r31).
 - The compact's trials (run record r29) fixed the frame stack at the pocket's east end and a
   density of 0.66. Timing-driven global placement reverts after a divergence in every setting that
   keeps its repair, which stays (design review, case 34).

@@ -21,13 +21,15 @@ SIGNOFF_ARGS=--release`, and `signoff` (the machine's sign-off command) gave SIG
 applicable). Every project check passed on r28's databases. Every figure on an SRAM path, the power
 and the IR drop are estimates, because the kit's SRAMs have one typical model (known weaknesses).
 
-Release 1.2 is in progress and its release run has not ended. It adds the compact derivative,
-`cygnus_ser_compact`, on a 38,547 um2 die, built by the same flow, which now takes its settings by
-level. Run r30 (commit e12c764 to detailed route, its routed rounds, fill and GDS by the scripts of
-89e260b) gave SIGNOFF PASS on the compact, and its figures are recorded in `runs/signoff.csv`; every
-project check passed on it. The release run r31 of commit 89e260b builds the three levels; in it the
-first stepping's clock repair mirrored one register the other way from r23's outcome (run record
-r26 gives the cause), so its final DEF will differ from r28's. `signoff/pending` is empty.
+Release 1.2 is in progress: its release run has not ended, so it is not signed off. It adds the
+compact derivative, `cygnus_ser_compact`, on a 38,547 um2 die, built by the same flow, which now
+takes its settings by level. Run r30 (commit e12c764 to detailed route, its routed rounds, fill and
+GDS by the scripts of 89e260b) gave SIGNOFF PASS on the compact, its figures are recorded in
+`runs/signoff.csv`, and every project check passed on it. Release run r31 (clone of 89e260b, moved
+to 131223f, which changes records and documents only) has repeated r30 through the compact's first
+round byte for byte; its first stepping's clock repair mirrored one register the other way from
+r28 (run record r26 gives the cause), so that stepping's final DEF cannot equal r28's. The
+three `--release` sign-offs and the checks of r31 are still to run. `signoff/pending` is empty.
 
 ## Targets and figures
 
