@@ -74,9 +74,11 @@ hold +8.4 ps with no Vt swap (r28: +10.0 and +10.1 ps).
 Second stepping
 ---------------
 
-Its first round, on this first stepping, found 33 pins over 75 ps; its first
-route attempt stopped on DRT-1231 at ``shifter.window_high[53]$_DFF_P_/SI``,
-and the second attempt was running when this record was written.
+Its first round, on this first stepping, found 33 pins over 75 ps and added
+18 cells on 30 nets; its first route attempt stopped on DRT-1231 at
+``shifter.window_high[53]$_DFF_P_/SI``, and the second attempt routed it
+(17:35 to 18:59). Round 2 was routing when this record was last written
+(19:10 UTC).
 
 Not yet run
 -----------
