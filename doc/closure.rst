@@ -21,9 +21,12 @@ the design review's cases 28 to 37 give the faults found in it.
   Its clock repair has the outcomes of run record r26; its seventh repeat in run r30 gave r28's
   database byte for byte, and global route on it gave r28's DEF and route guides byte for byte
   (the database file itself differs). Its detailed route and later stages were not repeated on
-  that database. In release run r31 the clock repair gave a third of run r26's outcomes (one
-  register mirrored the other way), so r31 cannot show the final DEF and netlist equal to r28's
-  (run record r31).
+  that database. In release runs r31 and r32 the clock repair gave a third of run r26's outcomes
+  (one register mirrored the other way), so neither can show the final DEF and netlist equal to
+  r28's (run records r31 and r32), and r28's own databases were lost with r31's build folder. Run
+  r33 rebuilt release 1.1's flow from its commit beside r32: its floorplan to clock tree databases
+  equal r32's, and from r32's clock repair database its global route, detailed route, route repair
+  and final DEF and netlist equal the current flow's byte for byte (run record r33).
 - The compact's trials (run record r29) fixed the frame stack at the pocket's east end and a
   density of 0.66. Timing-driven global placement reverts after a divergence in every setting that
   keeps its repair, which stays (design review, case 34).
@@ -383,14 +386,18 @@ checks or by reasoning, and are not fixed.
 - The Liberty views keep the specified BUFx2 driver on the data inputs, so they understate hold at
   the inputs by a median of 12.5 ps at SS (at most 38.7 ps, r19). The three SPEF views are one extraction, because the kit's
   extraction rules hold one model.
-- The first stepping's flow does not repeat exactly. The clock repair stage's ``optimize_mirroring``
+- The flow does not repeat exactly. In the first stepping the clock repair's ``optimize_mirroring``
   breaks ties of equal wire length in the order of a hash table keyed by net pointers, and the
   stage's new nets land at other addresses in every session, at one thread as at four (run r26).
   Ten runs of the stage on r24's input gave four databases: r23's and r24's, which differ in the
   orientation of two chain buffers of ``ring.ring2.macro``, and two more with a flop mirrored as
   well. The stage was kept, because the first stepping tapes out from its base database and no
-  change rebuilds r19's. Whether the detailed placement's ``optimize_mirroring`` and later stages
-  have ties of their own was not checked.
+  change rebuilds r19's. The compact's clock repair has more than one outcome as well: repeated
+  twice on release run r32's clock tree database it gave r32's database once, and once one with an
+  inverter and a register mirrored the other way (run record r32). Runs r30 and r31 gave the same
+  compact byte for byte, and r32 differs from them from global route on; which stage first parted
+  them is not known, since r30's and r31's databases were lost. Whether the detailed placement's
+  ``optimize_mirroring`` and later stages have ties of their own was not checked.
 - The kit's SRAM models are one typical view, so every figure on a path into or out of an SRAM,
   the load window's power and the IR drop are estimates. With the SRAMs' delays and checks scaled
   to the corner as the kit's own cells scale (``make margins``), read data misses setup at SS from

@@ -1,5 +1,5 @@
-Run r31: release 1.2, the release run (in progress)
-====================================================
+Run r31: release 1.2, the release run (cut off)
+===============================================
 
 Run r31 is the release run of release 1.2. It builds the three levels,
 ``cygnus_ser``, ``cygnus_ser_eco`` and ``cygnus_ser_compact``, from a fresh
@@ -80,10 +80,15 @@ Its first round, on this first stepping, found 33 pins over 75 ps and added
 (17:35 to 18:59). Round 2 was routing when this record was last written
 (19:10 UTC).
 
-Not yet run
------------
+Cut off
+-------
 
-The second stepping's later rounds, the compact's rounds 2 and 3, fill and
-GDS of all three levels, the three ``signoff --release`` runs, the project's
-checks on each level, the views, ``make top-timing``, ``make margins`` and
-``make clock-budget``. The run resumes in the next session.
+The session stopped while round 2 was routing, and its machine was shut
+down. At the start of the next session everything under
+``/var/cache/cygnus_ser`` was gone: the run's build folder, and with it the
+build folders of runs r28 and r30. Run r31
+therefore never reached its second stepping's later rounds, the compact's
+rounds 2 and 3, fill and GDS, the three ``signoff --release`` runs, the
+project's checks, the views, ``make top-timing``, ``make margins`` or
+``make clock-budget``. Release run r32 starts again from a new clone
+(run record r32).

@@ -42,4 +42,6 @@ r29-keep0,2e1a4c3 (make trial-route; compact),4,trial route,,-371.6,-224869.5,,0
 r29-base,2e1a4c3 (make trial-route; first stepping),4,trial route,,-41.5,-5821.2,12.5,0,,10296,first stepping's floorplan through the same trial scripts for comparison: 5 extra iterations; its floorplan to detailed placement and tree databases equal r28's byte for byte
 r29,2e1a4c3 (make compact-cts; later stages by script),4,sign-off,89651,-12.7,,-0.5,0,0,12015,compact first build without the routed rounds: detailed route with no violation; signoff FAIL on clock pins only (fetch.data_clk branch buffers up to 164.6 ps at SS; 61.0 ps at a register at TT) and setup -12.7 ps and hold -0.46 ps; LVS DRC IR (1.42%) routing power pass; tree fixed in e12c764
 r30,e12c764 (make LEVEL=cygnus_ser_compact BUILD=build/r30 route; rounds fill and GDS by script from 57a6118),4,sign-off,88612,15.5,0.0,3.8,0,0,11959,"compact with branch-point buffers beyond 20 um and a core_clk trunk repeater: worst clock pin 86.1 ps at global route (r29 195.8); detailed route 0 violations and 584125 um; 17 pins over 75 ps after route repair; round 1 split one clock load and buffered one data net and routed clean on its second attempt after DRT-1231; rounds 2 and 3 found nothing to repair; signoff passed all but record (no row), then SIGNOFF PASS with --record (setup +15.5 ps, hold FF +3.8 SS +29.7 ps, slew 74.9 ps, clock slew 36.4 ps, port skew 34.1 ps, IR 1.45%); four-state scan shift port-buffers figures idle power 8.7% views and top-timing pass"
-r31,89e260b then 131223f (make synth; make -k -j2 eco compact; make signoff SIGNOFF_ARGS=--release),4,in progress,,,,,,,,"release 1.2 run from a clean clone beside the lock with an empty build folder, resumed across sessions: compact equal to r30 through round 1 (DEF at clock repair and round 1, guides); first stepping clock repair gave a third outcome of run record r26 (fetch.line_bank[3].data[11] mirrored FS against r28 S) so its later stages differ from r28 (wire 601531 um, route repair setup +9.1 hold +8.4); second stepping round 1 stopped on DRT-1231 and retried; fill GDS signoff --release and checks not yet run"
+r31,89e260b then 131223f (make synth; make -k -j2 eco compact; make signoff SIGNOFF_ARGS=--release),4,cut off,,,,,,,,"release 1.2 run from a clean clone beside the lock with an empty build folder, resumed across sessions: compact equal to r30 through round 1 (DEF at clock repair and round 1, guides); first stepping clock repair gave a third outcome of run record r26 (fetch.line_bank[3].data[11] mirrored FS against r28 S) so its later stages differ from r28 (wire 601531 um, route repair setup +9.1 hold +8.4); second stepping round 1 stopped on DRT-1231 and retried; cut off during second stepping round 2 and its build folder lost with those of r28 and r30, so fill GDS signoff --release and checks never ran"
+r32,8cc636e (make synth; make -k -j2 eco compact; make signoff SIGNOFF_ARGS=--release),4,in progress,,,,,,,,"release 1.2 run again from a clean clone beside the lock with an empty build folder on the machine found after r31: first stepping clock repair gave r31's outcome (wire 601531 um, 0 violations, route repair setup +9.1 hold +8.4 as r31); compact differs from r30 from global route on (wire 584290 um against 584125, route repair setup +13.3 hold +3.9) and two repeats of its clock repair gave two databases (two cells mirrored); rounds, fill, GDS, signoff --release and checks not yet run when recorded"
+r33,"b184674 (release 1.1 flow; make synth, make cts, then route, final and eco from r32's clock repair database)",4,final (first stepping),,,,,,,,"release 1.1's flow rebuilt beside r32: synthesis equal but for the clone path in src attributes; floorplan, taps, grid, placements and tree DEF equal r32's; its own clock repair gave a fourth outcome (r24's buffers, register FS); from r32's clock repair database global route DEF and guides, detailed route (601531 um), route repair, final DEF and netlists and the second stepping's Vt database equal the current flow's; second stepping rounds not yet compared when recorded"

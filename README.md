@@ -25,11 +25,15 @@ Release 1.2 is in progress: its release run has not ended, so it is not signed o
 compact derivative, `cygnus_ser_compact`, on a 38,547 um2 die, built by the same flow, which now
 takes its settings by level. Run r30 (commit e12c764 to detailed route, its routed rounds, fill and
 GDS by the scripts of 89e260b) gave SIGNOFF PASS on the compact, its figures are recorded in
-`runs/signoff.csv`, and every project check passed on it. Release run r31 (clone of 89e260b, moved
-to 131223f, which changes records and documents only) has repeated r30 through the compact's first
-round byte for byte; its first stepping's clock repair mirrored one register the other way from
-r28 (run record r26 gives the cause), so that stepping's final DEF cannot equal r28's. The
-three `--release` sign-offs and the checks of r31 are still to run. `signoff/pending` is empty.
+`runs/signoff.csv`, and every project check passed on it. Release run r31 was cut off and its build
+folder lost with those of r28 and r30. Release run r32 (clone of 8cc636e, which changes records and
+documents only against r31's commit) started again from an empty build folder. Its compact differs
+from r30's from global route on, and its clock repair, repeated, mirrored two cells either way; its
+first stepping's clock repair mirrored one register the other way from r28, as r31's did (run
+record r32). Run r33 built release 1.1's flow (commit b184674) beside it: every database up to the
+clock tree equals r32's, and from r32's clock repair database its route and final DEF and netlist
+equal the current flow's byte for byte (run record r33). The second stepping's rounds, the three
+`--release` sign-offs and the checks of r32 are still to run. `signoff/pending` is empty.
 
 ## Targets and figures
 
@@ -122,8 +126,8 @@ Each is given in full in the closure notes, Known weaknesses.
   reach is measured to the nearest row, which every pin meets within 1 um, so the port buffers'
   40 um reach rests on `make port-buffers`.
 - The first stepping's final DEF and netlist equal r28's only where clock repair gives r23's
-  outcome; since release 1.1 its databases were shown equal to r28's through global route (the
-  seventh repeat of clock repair), and the release run of 1.2 got another outcome.
+  outcome. Release 1.1's flow, rebuilt in run r33, gives the current flow's databases on one
+  outcome, but r28's own databases are lost and neither release run of 1.2 got r23's outcome.
 
 - SRAM models: the kit's SRAMs have one typical view and no layout, so every SRAM path, the load
   window's power and the IR drop are estimates; with the models scaled to the corner, read data of
@@ -131,8 +135,9 @@ Each is given in full in the closure notes, Known weaknesses.
 - Clock construction aims: the mean `core_clk` insertion is 392.9 ps at SS against about 300 ps
   (run record r20, r21) and the SRAM clock lead 55.9 to 102.9 ps against 40 to 60 ps (run record r19);
   `signoff`'s clock targets, the SRAM margins and the clock budget hold.
-- The first stepping's flow does not repeat exactly: clock repair's `optimize_mirroring` breaks a
-  wire-length tie in hash order of net pointers (run record r26); later stages were not checked
+- The flow does not repeat exactly: the first stepping's clock repair breaks a wire-length tie of
+  `optimize_mirroring` in hash order of net pointers (run record r26), the compact's clock repair
+  mirrored two cells either way in two repeats (run record r32), and later stages were not checked
   for ties of their own.
 - Each incremental route of the second stepping takes about 40 minutes and 30 GB, and each reroute
   moves its neighbours' coupling (run record r20); a stop on DRT-1231 costs a whole new route (run
