@@ -25,6 +25,8 @@ The script builds before it signs off, as r31's did:
      compact detailed route                    21:06 to 21:58 (heavy lock), route repair to 22:02
      first stepping detailed route             21:58 to 22:45 (heavy lock), route repair to 22:50
      second stepping, eco stage                to 22:53
+     compact round 1                           23:35, its second route attempt going at 01:03 (heavy lock)
+     second stepping round 1                   waiting for the heavy lock at 01:03
    make signoff SIGNOFF_ARGS=--release         not yet started
 
 A detailed route, an incremental route or a ``signoff`` run takes the heavy
@@ -70,3 +72,24 @@ So the compact, like the first stepping (run record r26), has more than one
 clock repair outcome, and r31 repeated r30 byte for byte because its
 outcome happened to be r30's. Which stage first parted r32 from r30 is not
 known.
+
+Its first round found what r30's found, in the same place, and stopped on
+DRT-1231 at another pin:
+
+::
+
+   eco route: 18 pins over the transition limit, worst hold 3.9 ps, worst setup 13.3 ps   (r30: 17, 3.9, 17.8)
+   eco route: clkbuf_leaf_28_port_net_core_clk_regs/A is over the limit behind clkbuf_2_3_1_port_net_core_clk_regs/Y, buffered at 104.5535 47.385000000000005
+   eco route: 2 cells added, 0 resized, 0 moved, 4 nets to route
+   eco route: attempt 1 stopped on encoder.a_value\[197\]$_SDFF_PP0_/D; attempt 2 starts from build/cygnus_ser_compact/reports/round_1/eco_route_input.odb
+
+Not yet run
+-----------
+
+When this record was last written (01:03 UTC) the compact's first round was
+on its second route attempt. The second stepping's rounds, the compact's
+rounds 2 and 3, fill and GDS of all three levels, the three
+``signoff --release`` runs, the project's checks, the views,
+``make top-timing``, ``make margins`` and ``make clock-budget`` had not
+run. The run resumes in the next session in the same clone and build
+folder, if that folder is still there.
