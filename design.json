@@ -47,7 +47,9 @@
       "+test=stalls +seed=1",
       "+test=stalls +seed=2",
       "+test=resets",
-      "+test=registers"
+      "+test=registers",
+      "+test=chains",
+      "+test=closes"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import dataclasses
 import random
 import string
 import struct
@@ -20,6 +21,7 @@ LIMITS = {"tables": 8192, "memory": 32768, "jobs": 256, "expect": 32768, "faults
 
 READ_FAULT = 1
 WRITE_FAULT = 2
+REREAD_FAULT = 3  # the first read of the line in a job passes, every later one fails
 
 
 def align(value, alignment):
@@ -269,6 +271,12 @@ class Image:
 
 # CASE
 
+def error_result(job, result, status):
+    end = job & model.ADDRESS_MASK
+    completion = (job >> 119 & 0x1FF) << 80 | status << 72 | end
+    return dataclasses.replace(result, completion=completion, status=status, start=end, message=b"")
+
+
 class Case:
     def __init__(self, name, schema, rng, scatter=False):
         self.name = name
@@ -276,8 +284,10 @@ class Case:
         self.rng = rng
         self.image = Image(OBJECT_BASE, rng if scatter else None)
         self.read_errors = set()
+        self.reread_errors = set()
         self.write_errors = set()
         self.jobs = []  # (job word, result)
+        self.forced = {}  # job index: status
 
     def run(self, job):
         headers, descriptors = self.schema.tables()
@@ -299,7 +309,7 @@ class Case:
             pass
         return walk
 
-    def submit(self, message_type, root, status=model.OK, size=None, slack=0, end=None):
+    def submit(self, message_type, root, status=model.OK, size=None, slack=0, end=None, forced=False):
         index = message_type.index if isinstance(message_type, MessageType) else message_type
         root = self.root(root)
         if end is None:
@@ -308,9 +318,16 @@ class Case:
             size = self.probe(index, root, end).placed + slack
         job = model.job_word(index, root, end, size)
         result = self.run(job)
-        if result.status != status:
+        meant = model.OK if forced else status
+        if result.status != meant:
             raise AssertionError(f"{self.name} job {len(self.jobs)}: {model.STATUS_NAMES[result.status]}"
-                                 f", meant {model.STATUS_NAMES[status]}")
+                                 f", meant {model.STATUS_NAMES[meant]}")
+
+        # The model has no line buffer and cannot tell which uses of a line read it again. A job with
+        # a fault on a second read is given its status here, and its walk must pass in the model.
+        if forced:
+            self.forced[len(self.jobs)] = status
+            result = error_result(job, result, status)
         self.jobs.append((job, result))
         return result
 
@@ -336,6 +353,10 @@ class Case:
         # results against the final memory
         for index, (job, result) in enumerate(self.jobs):
             final = self.run(job)
+            if index in self.forced:
+                final = error_result(job, final, self.forced[index])
+            elif self.reread_errors & set(final.reads):
+                raise AssertionError(f"{self.name} job {index} reads a line that fails when read again")
             if (final.completion, final.message) != (result.completion, result.message):
                 raise AssertionError(f"{self.name} job {index} changed by a later placement")
         if any(line >= BUFFER_BASE for line in self.image.memory):
@@ -349,7 +370,8 @@ class Case:
             "expect": (86, [f"{index:02x}{line:012x}{data:064x}{mask:08x}"
                             for index, line, data, mask in self.expect_lines()]),
             "faults": (13, [f"{READ_FAULT:x}{line:012x}" for line in sorted(self.read_errors)]
-                       + [f"{WRITE_FAULT:x}{line:012x}" for line in sorted(self.write_errors)]),
+                       + [f"{WRITE_FAULT:x}{line:012x}" for line in sorted(self.write_errors)]
+                       + [f"{REREAD_FAULT:x}{line:012x}" for line in sorted(self.reread_errors)]),
         }
         folder.mkdir(parents=True, exist_ok=True)
         for name, (digits, lines) in files.items():
@@ -697,16 +719,17 @@ def case_overflow(seed):
     return case
 
 
-def faulty_job(case, message_type, obj, status, read_lines=(), size=None, write_lines=None):
+def faulty_job(case, message_type, obj, status, read_lines=(), size=None, write_lines=None, reread_lines=()):
     case.image.boundary()
     root = case.image.place(obj)
     case.image.boundary()
     case.read_errors.update(read_lines)
+    case.reread_errors.update(reread_lines)
     end = case.next_end()
     if write_lines:
         message = case.probe(message_type, root, end).message()
         case.write_errors.update(write_lines(end - len(message), end))
-    return case.submit(message_type, root, status=status, size=size, end=end)
+    return case.submit(message_type, root, status=status, size=size, end=end, forced=bool(reread_lines))
 
 
 def line_of(address):
@@ -802,6 +825,29 @@ def case_errors(seed):
     faulty_job(case, streams, Obj(streams, {0: At(text, address), 2: 6}), model.READ_ERROR,
                [address + 64], write_lines=lambda start, end: [line_of(end - 1)])
     case.submit(streams, long)
+
+    # Presence reload. The bitmap of 18 words fills lines 0 to 4 of the object and the slots lie in
+    # lines 5 and 6. The entry reads and the first slots evict lines 0 to 2, and the reload of word 7
+    # then reads line 1 a second time. The same type follows without a fault.
+    reload = schema.add(MessageType([
+        Field(position + 1, INT32 if position % 2 == 0 else FIXED32, offset=160 + 4 * (position % 16))
+        for position in range(1100)
+    ]))
+    slot_values = [rng.choice([1, 300, 70000, -5]) if slot % 2 == 0 else rng.getrandbits(32)
+                   for slot in range(16)]
+    values = {position: slot_values[position % 16] for position in range(1100)}
+    base = image.allocate(reload.size, 256)
+    faulty_job(case, reload, Obj(reload, values, address=base), model.READ_ERROR, reread_lines=[base + 32])
+    faulty_job(case, reload, Obj(reload, values, address=image.allocate(reload.size, 256)), model.OK)
+
+    # Slot line read again. The top field and the string at position 0 share line 1, which the four
+    # fields between them in lines 2 to 5 evict. The same type follows without a fault.
+    rotation = schema.add(MessageType([Field(1, STRING, offset=48)] +
+                                      [Field(number, INT32, offset=32 * (7 - number)) for number in range(2, 7)]))
+    values = {0: text[:40], 1: 2, 2: 3, 3: 4, 4: 5, 5: 6}
+    base = image.allocate(rotation.size, 256)
+    faulty_job(case, rotation, Obj(rotation, values, address=base), model.READ_ERROR, reread_lines=[base + 32])
+    faulty_job(case, rotation, Obj(rotation, values, address=image.allocate(rotation.size, 256)), model.OK)
     return case
 
 
@@ -944,6 +990,117 @@ def case_deep(seed):
     return case
 
 
+# SCALAR LAYOUTS
+# The workload's scalar job again with a bitmap of 22 words in six lines, and its slots chosen inside
+# the 64 or 96 bytes after the bitmap (rounded up to 192 bytes), so that they lie in two or three lines.
+SCALAR_LAYOUT_FIELDS = 1400
+SCALAR_LAYOUT_KINDS = [INT32, FIXED32, INT64, UINT32, UINT64, SINT32, SINT64, FIXED64, SFIXED32, SFIXED64,
+                       DOUBLE, FLOAT, BOOL, ENUM]
+
+
+def case_scalar_lines(name, slot_lines, seed):
+    rng = random.Random(seed)
+    schema = Schema()
+    case = Case(name, schema, rng)
+    slots = 192
+    span = slot_lines * model.LINE_BYTES
+    fields = []
+    for position in range(SCALAR_LAYOUT_FIELDS):
+        kind = rng.choice(SCALAR_LAYOUT_KINDS)
+        size = width(kind)
+        fields.append(Field(position + 1, kind, offset=slots + size * rng.randrange(span // size)))
+    scalars = schema.add(MessageType(fields))
+    if scalars.words != 22 or align(8 * scalars.words, model.LINE_BYTES) != slots:
+        raise AssertionError(f"{name}: bitmap of {scalars.words} words")
+    lines = {(field.offset + offset) // model.LINE_BYTES for field in fields for offset in range(field.slot_size)}
+    if len(lines) != slot_lines:
+        raise AssertionError(f"{name}: slots in {len(lines)} lines")
+
+    # 32-byte aligned, every field present, the slots filled with bytes of every size of value
+    base = case.image.allocate(scalars.size + 256, 256) + model.LINE_BYTES
+    case.image.place(Obj(scalars, present=range(SCALAR_LAYOUT_FIELDS), address=base))
+    data = bytearray()
+    for _ in range(span):
+        data.append(rng.choice([rng.getrandbits(8), rng.randrange(4), 0, 0xFF]))
+    case.image.write(base + slots, bytes(data))
+    case.submit(scalars, base, size=40_000)
+    return case
+
+
+# CLOSE CHAINS
+# A chain of objects of one type, the root and DEPTH levels below it, each object holding a child of
+# the next, so that every frame from the fifth on is spilled. Each depth is run at each of the 64 buffer
+# end offsets of a 64-byte block in a row, three depths a case. The shapes differ in what follows the
+# child in its parent: a scalar, nothing (so that closes follow one another), a
+# string, another submessage, or the next element of a repeated submessage. Beside the scalar, depth
+# 128 takes eight of the offsets, for the bench's time.
+CHAIN_DEPTHS = (5, 6, 7, 8, 128)
+CHAIN_SHAPES = ("scalar", "close", "string", "sibling", "repeated")
+CHAIN_SIZE = 1000
+
+
+def chain_parts():
+    parts = {}
+    for shape in CHAIN_SHAPES:
+        for index, start in enumerate(range(0, len(CHAIN_DEPTHS), 3)):
+            parts[f"chains_{shape}_{index + 1}"] = (shape, CHAIN_DEPTHS[start:start + 3])
+    return parts
+
+
+CHAIN_PARTS = chain_parts()
+
+
+def case_chains(name, seed):
+    shape, depths = CHAIN_PARTS[name]
+    rng = random.Random(seed)
+    schema = Schema()
+    case = Case(name, schema, rng)
+    image = case.image
+
+    # type 5: position 0 a sint32 (field 1), position 1 a message of type 5 (field 2)
+    if shape in ("scalar", "close"):
+        chained = MessageType([Field(1, SINT32), Field(2, MESSAGE)])
+    elif shape == "string":
+        chained = MessageType([Field(1, STRING), Field(2, MESSAGE)])
+    elif shape == "sibling":
+        leaf = schema.add(MessageType([Field(1, SINT32)]), index=6)
+        chained = MessageType([Field(1, MESSAGE, child=leaf), Field(2, MESSAGE)])
+    else:
+        chained = MessageType([Field(1, SINT32), Field(2, MESSAGE, repeated=True)])
+    chained.fields[1].child = chained
+    schema.add(chained, index=5)
+    text = At(b"tail", image.allocate(4))
+
+    def first(level):
+        if shape == "string":
+            return text
+        if shape == "sibling":
+            return Obj(leaf, {0: -level})
+        return rng.randint(-60, 60)
+
+    def chain(depth):
+        obj = Obj(chained, {0: first(depth)})  # the deepest, with bit 0 only
+        for level in range(depth - 1, -1, -1):
+            if shape == "repeated":
+                values = {1: [Obj(chained, {0: first(level)}), obj, Obj(chained, {0: first(level)})]}
+            elif shape == "close":
+                values = {1: obj}
+            else:
+                values = {0: first(level), 1: obj}
+            obj = Obj(chained, values)
+        return image.place(obj)
+
+    for depth in depths:
+        # the sibling below the deepest object is a frame deeper, within the frame limit
+        root = chain(min(depth, model.FRAME_LIMIT - 1) if shape == "sibling" else depth)
+        size = max(CHAIN_SIZE, case.probe(chained, root, 0).placed)
+        offsets = range(0, 64, 9) if depth == 128 and shape != "scalar" else range(64)
+        for offset in offsets:
+            end = BUFFER_BASE + (len(case.jobs) + 1) * BUFFER_STRIDE - 64 + offset
+            case.submit(chained, root, size=size, end=end)
+    return case
+
+
 CASES = {
     "random": (case_random, 1),
     "review": (case_review, 2),
@@ -952,7 +1109,11 @@ CASES = {
     "workload": (case_workload, 5),
     "stalls": (case_stalls, 6),
     "deep": (case_deep, 7),
+    "scalar_two_lines": (lambda seed: case_scalar_lines("scalar_two_lines", 2, seed), 8),
+    "scalar_three_lines": (lambda seed: case_scalar_lines("scalar_three_lines", 3, seed), 9),
 }
+for _number, _name in enumerate(CHAIN_PARTS):
+    CASES[_name] = (lambda seed, name=_name: case_chains(name, seed), 10 + _number)
 
 
 def main():

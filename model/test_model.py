@@ -381,7 +381,7 @@ def replay(folder):
         line = word >> 256
         assert line % 32 == 0 and line not in memory
         memory[line] = (word & ((1 << 256) - 1)).to_bytes(32, "little")
-    faults = {1: set(), 2: set()}
+    faults = {1: set(), 2: set(), 3: set()}
     for word in read_hex(folder, "faults"):
         faults[word >> 48].add(word & model.ADDRESS_MASK)
     expect = {}
@@ -393,6 +393,12 @@ def replay(folder):
     for index, word in enumerate(jobs):
         job, completion = word >> 128, word & ((1 << 128) - 1)
         result = model.run_job(headers, descriptors, memory, faults[1], faults[2], job)
+
+        # A job on a line that fails when read again passes in the model and is expected to end
+        # with READ_ERROR.
+        if faults[3] & set(result.reads):
+            assert result.status == model.OK, index
+            result = gen_cases.error_result(job, result, model.READ_ERROR)
         assert result.completion == completion, index
         covered = bytearray()
         for entry in expect.pop(index, []):

@@ -73,7 +73,6 @@ module cygnus_fetch #(
 
   // Line slot index width
   localparam SLOT_BITS = (LINE_COUNT > 4) ? 3 : (LINE_COUNT > 2) ? 2 : 1;
-  localparam [SLOT_BITS:0] LINES = LINE_COUNT[SLOT_BITS:0];
 
   // JOB STATE
   reg  discard;                    // an error was delivered or abort seen
@@ -158,7 +157,7 @@ module cygnus_fetch #(
   reg  [42:0]           line_tag   [0:LINE_COUNT-1];
   wire [256*LINE_COUNT-1:0] line_bits;   // line data, slot 0 lowest
   reg  [3:0]            line_users [0:LINE_COUNT-1];   // tokens in flight on the line
-  reg  [SLOT_BITS-1:0]  replace_next;
+  reg  [LINE_COUNT-1:0] line_newer [0:LINE_COUNT-1];   // bit j: used since line j was
 
   // Tag compare
   reg  [LINE_COUNT-1:0] line_hit;
@@ -174,26 +173,30 @@ module cygnus_fetch #(
     end
   end
 
-  // Round-robin victim among unused lines
+  // Least recently used victim among unused lines
+  // A bitmap line is used once a reload and the slot lines on every field, so the reloads take
+  // the bitmap's own line and leave the slot lines resident.
   reg  [LINE_COUNT-1:0] claim_issue;   // use taken last cycle, not yet counted
+  reg  [LINE_COUNT-1:0] line_free;
+  reg  [LINE_COUNT-1:0] line_oldest;
   reg                   victim_found;
   reg  [SLOT_BITS-1:0]  victim;
-  reg  [SLOT_BITS:0]    rotated;
   integer               v;
+  integer               w;
 
   always @* begin
-    victim_found = 1'b0;
+    for (v = 0; v < LINE_COUNT; v = v + 1)
+      line_free[v] = line_users[v] == 4'd0 && !claim_issue[v];
     victim = {SLOT_BITS{1'b0}};
-    rotated = {(SLOT_BITS + 1){1'b0}};
-    for (v = LINE_COUNT - 1; v >= 0; v = v - 1) begin
-      rotated = {1'b0, replace_next} + v[SLOT_BITS:0];
-      if (rotated >= LINES)
-        rotated = rotated - LINES;
-      if (line_users[rotated[SLOT_BITS-1:0]] == 4'd0 && !claim_issue[rotated[SLOT_BITS-1:0]]) begin
-        victim_found = 1'b1;
-        victim = rotated[SLOT_BITS-1:0];
-      end
+    for (v = 0; v < LINE_COUNT; v = v + 1) begin
+      line_oldest[v] = line_free[v];
+      for (w = 0; w < LINE_COUNT; w = w + 1)
+        if (w != v && line_free[w] && line_newer[v][w])
+          line_oldest[v] = 1'b0;
+      if (line_oldest[v])
+        victim = victim | v[SLOT_BITS-1:0];
     end
+    victim_found = |line_free;
   end
 
   // ISSUE
@@ -203,6 +206,7 @@ module cygnus_fetch #(
   reg         ar_skid_valid;
   reg         stream_issuing;
   reg         issue_push;
+  reg         lookup_take;
   reg         read_push;
   reg         allocate;
   reg         burst_issue;
@@ -211,13 +215,17 @@ module cygnus_fetch #(
 
   wire issue_lookup = issue_op == TOKEN_SCALAR || issue_op == TOKEN_READ;
   wire issue_read = issue_op == TOKEN_READ;
+  // A presence reload is answered but never delivered, so the fields behind it do not wait for
+  // its line. The walker reports its failure itself.
+  wire issue_reload = issue_read & issue_kind[0];
   wire hit = |line_hit;
   wire queue_space = queue_count != 4'd8;
-  wire lookup_space = queue_space & (read_count != 3'd4 | ~issue_read);
+  wire lookup_space = (queue_space | issue_reload) & (read_count != 3'd4 | ~issue_read);
   wire fetch_space = ~ar_skid_valid & ~route_count[4];
 
   always @* begin
     issue_push = 1'b0;
+    lookup_take = 1'b0;
     intake_pop = 1'b0;
     read_push = 1'b0;
     allocate = 1'b0;
@@ -225,7 +233,7 @@ module cygnus_fetch #(
     if (issue_valid) begin
       if (halting) begin
         if (issue_read || issue_op == TOKEN_END) begin
-          issue_push = lookup_space;
+          issue_push = lookup_space & ~issue_reload;
           read_push = lookup_space & issue_read;
           intake_pop = lookup_space;
         end else begin
@@ -237,7 +245,8 @@ module cygnus_fetch #(
         intake_pop = queue_space & ~stream_issuing;
       end else if (issue_lookup) begin
         if (lookup_space & (hit | (victim_found & fetch_space))) begin
-          issue_push = 1'b1;
+          issue_push = ~issue_reload;
+          lookup_take = 1'b1;
           read_push = issue_read;
           allocate = ~hit;
           intake_pop = 1'b1;
@@ -448,13 +457,11 @@ module cygnus_fetch #(
       line_valid <= {LINE_COUNT{1'b0}};
       line_filled <= {LINE_COUNT{1'b0}};
       line_failed <= {LINE_COUNT{1'b0}};
-      replace_next <= {SLOT_BITS{1'b0}};
     end else begin
       if (allocate) begin
         line_valid[victim] <= 1'b1;
         line_filled[victim] <= 1'b0;
         line_failed[victim] <= 1'b0;
-        replace_next <= ({1'b0, victim} == LINES - 1'b1) ? {SLOT_BITS{1'b0}} : victim + 1'b1;
       end
       if (fill_beat) begin
         line_filled[route_head_slot] <= 1'b1;
@@ -465,7 +472,19 @@ module cygnus_fetch #(
 
   always @* begin
     for (u = 0; u < LINE_COUNT; u = u + 1)
-      use_issue[u] = issue_push & issue_lookup & ~halting & issue_slot == u[SLOT_BITS-1:0];
+      use_issue[u] = lookup_take & issue_slot == u[SLOT_BITS-1:0];
+  end
+
+  // Recency order, line 0 oldest after a start
+  always @(posedge clk) begin
+    for (u = 0; u < LINE_COUNT; u = u + 1)
+      for (t = 0; t < LINE_COUNT; t = t + 1)
+        if (rst | start)
+          line_newer[u][t] <= u > t;
+        else if (use_issue[u])
+          line_newer[u][t] <= u != t;
+        else if (use_issue[t])
+          line_newer[u][t] <= 1'b0;
   end
 
   // Use counts move a cycle late. A claimed line is kept from the victim
@@ -655,6 +674,7 @@ module cygnus_fetch #(
   reg  [SLOT_BITS-1:0] read_slot    [0:3];
   reg  [1:0]           read_word    [0:3];
   reg                  read_counted [0:3];   // holds a use of its line
+  reg                  read_placed  [0:3];   // has an entry in the delivery queue
   reg                  respond;
   integer              r;
 
@@ -677,6 +697,7 @@ module cygnus_fetch #(
       read_slot[read_write] <= issue_slot;
       read_word[read_write] <= issue_addr[4:3];
       read_counted[read_write] <= ~halting;
+      read_placed[read_write] <= ~issue_reload;
     end
   end
 
@@ -694,6 +715,7 @@ module cygnus_fetch #(
 
   wire [SLOT_BITS-1:0] respond_slot = read_slot[read_read];
   wire                 respond_counted = read_counted[read_read];
+  wire                 respond_placed = read_placed[read_read];
   wire [255:0]         respond_line = line_bits[{respond_slot, 8'd0} +: 256];
   wire                 respond_failed = halting | ~respond_counted | line_failed[respond_slot];
 
@@ -723,8 +745,9 @@ module cygnus_fetch #(
       read_passed <= 4'd0;
       read_failure <= 1'b0;
     end else begin
-      read_passed <= read_passed + {3'd0, respond & ~respond_failed & ~read_failure} - {3'd0, read_consume};
-      if (respond & respond_failed)
+      read_passed <= read_passed + {3'd0, respond & respond_placed & ~respond_failed & ~read_failure} -
+                     {3'd0, read_consume};
+      if (respond & respond_placed & respond_failed)
         read_failure <= 1'b1;
     end
   end
@@ -754,7 +777,8 @@ module cygnus_fetch #(
   reg  [1:0]           phase_next;
   integer              d;
 
-  wire drained = route_count == 5'd0;
+  // END also waits for the answers of reloads, which have no delivery entry ahead of it
+  wire drained = (route_count == 5'd0) & (read_count == 3'd0);
 
   always @* begin
     emit = 1'b0;

@@ -47,7 +47,12 @@ module cygnus_walker (
   localparam OP_ERROR  = 3'd5;
   localparam OP_END    = 3'd6;
 
+  // READ kinds: a placed READ keeps its place in the fetch unit's delivery order, a reload does not
+  localparam [4:0] READ_PLACED = 5'd0;
+  localparam [4:0] READ_RELOAD = 5'd1;
+
   // STATUS CODES
+  localparam READ_ERROR     = 3'd2;
   localparam FRAME_OVERFLOW = 3'd4;
   localparam BAD_OBJECT     = 3'd5;
   localparam BAD_SCHEMA     = 3'd6;
@@ -227,6 +232,9 @@ module cygnus_walker (
   // HANDSHAKE TERMS
   wire live = (state != IDLE) & (state != FINISH);
   wire stop = live & (abort | (rsp_valid & rsp_error));
+  // A presence reload has no place in the fetch unit's delivery order, so its failure is sent
+  // from here as an ERROR token.
+  wire reload_failed = stop & ~abort & prefetch_pending;
   wire token_free = ~tok_valid | tok_ready;
   wire prefetch_want = scan_active & ~next_valid & ~prefetch_pending & (scan_index > lowest[10:6]);
   wire run_ready = (state == RUN) & token_free & ~stop;
@@ -399,12 +407,14 @@ module cygnus_walker (
       ENTRY_ISSUE: begin
         emit = token_free & (entry_issued != word_total);
         emit_addr = {word_address, 3'b000};
+        emit_kind = READ_PLACED;
       end
 
       RUN: begin
         if (prefetch_want) begin
           emit = token_free;
           emit_addr = {word_address, 3'b000};
+          emit_kind = READ_RELOAD;
         end else begin
           emit = token_free & d_valid & d_simple;
           emit_op = OP_SCALAR;
@@ -416,6 +426,7 @@ module cygnus_walker (
 
       FIELD_READ, ELEMENT_READ: begin
         emit = token_free;
+        emit_kind = READ_PLACED;
       end
 
       FIELD_DISPATCH: begin
@@ -451,6 +462,7 @@ module cygnus_walker (
       RESUME_READ: begin
         emit = token_free;
         emit_addr = {word_address, 3'b000};
+        emit_kind = READ_PLACED;
       end
 
       FAIL: begin
@@ -639,8 +651,12 @@ module cygnus_walker (
       end
     endcase
 
-    if (stop)
+    if (reload_failed) begin
+      state_next = FAIL;
+      code_next = READ_ERROR;
+    end else if (stop) begin
       state_next = FINISH;
+    end
   end
 
   // CONTROL REGISTERS

@@ -172,7 +172,9 @@ module cygnus_ser_tb;
 
   logic [255:0] memory [longint];
   bit read_fault [longint];
+  bit reread_fault [longint];  // the first read of the line in a job passes
   bit write_fault [longint];
+  bit line_read [longint];  // lines read by the current job
 
   task automatic load_case(string name);
     string folder = {"tests/cases/", name, "/"};
@@ -186,6 +188,7 @@ module cygnus_ser_tb;
     for (int i = 0; i < 64; i++) fault_words[i] = '0;
     memory.delete();
     read_fault.delete();
+    reread_fault.delete();
     write_fault.delete();
     $readmemh({folder, "tables.hex"}, table_words);
     $readmemh({folder, "memory.hex"}, memory_words);
@@ -216,6 +219,7 @@ module cygnus_ser_tb;
       case (fault_words[i][51:48])
         4'd1: read_fault[longint'(fault_words[i][47:5])] = 1'b1;
         4'd2: write_fault[longint'(fault_words[i][47:5])] = 1'b1;
+        4'd3: reread_fault[longint'(fault_words[i][47:5])] = 1'b1;
         default: fail($sformatf("fault %0d has kind %0d", i, fault_words[i][51:48]));
       endcase
     end
@@ -565,6 +569,7 @@ module cygnus_ser_tb;
         current_start = current_end - longint'(offered_completion[71:48]);
         first_aw_cycle[current_index] = -1;
         accept_cycle[current_index] = cycle;
+        line_read.delete();
         accepted_count++;
       end
 
@@ -619,7 +624,8 @@ module cygnus_ser_tb;
           line = (longint'(read_queue[0].address) >>> 5) + longint'(read_beat);
           rvalid_q <= 1'b1;
           rdata_q <= memory.exists(line) ? memory[line] : '0;
-          rresp_q <= read_fault.exists(line) ? SLVERR : 2'b00;
+          rresp_q <= read_fault.exists(line) || (reread_fault.exists(line) && line_read.exists(line)) ? SLVERR : 2'b00;
+          line_read[line] = 1'b1;
           rlast_q <= read_beat == int'(read_queue[0].length);
         end else begin
           rvalid_q <= 1'b0;
@@ -2018,9 +2024,13 @@ module cygnus_ser_tb;
     return cycles > 0 ? amount * 1000 / cycles : 0;
   endfunction
 
+  string SCALAR_LAYOUTS [2] = '{"scalar_two_lines", "scalar_three_lines"};
+
   task automatic test_workload();
     longint start;
     longint load_start;
+    longint scalar;
+    longint lowest;
 
     phase = "idle window";
     $display("FIGURE idle_start_ns %0d", longint'($realtime));
@@ -2041,11 +2051,48 @@ module cygnus_ser_tb;
       $display("workload job %0d: %0d bytes, accepted at cycle %0d, first AW %0d, last AW %0d, completed %0d",
                k, job_completion(k)[71:48], accept_cycle[k], first_aw_cycle[k], last_aw_cycle[k], completion_cycle[k]);
     end
-    $display("FIGURE scalar_fields_per_kcycle %0d", per_kcycle(records_below(0, window_limit(0)), window_cycles(0)));
+    scalar = per_kcycle(records_below(0, window_limit(0)), window_cycles(0));
+    $display("scalar layout workload: %0d fields per 1,000 cycles", scalar);
+    lowest = scalar;
     start = longint'(job_descriptor(1)[47:0]) - longint'(job_completion(1)[71:48]);
     $display("FIGURE string_bytes_per_kcycle %0d", per_kcycle(window_limit(1) - start, window_cycles(1)));
     start = longint'(job_descriptor(2)[47:0]) - longint'(job_completion(2)[71:48]);
     $display("FIGURE packed_bytes_per_kcycle %0d", per_kcycle(window_limit(2) - start, window_cycles(2)));
+
+    // The scalar job again with a bitmap of six lines and its slots in two and in three lines, each a
+    // case of one job, after the load window. The figure is the lowest over the layouts.
+    foreach (SCALAR_LAYOUTS[i]) begin
+      load_case(SCALAR_LAYOUTS[i]);
+      load_tables();
+      run_jobs(0, job_count - 1);
+      if (job_count != 1) fail($sformatf("%s has %0d jobs, expected one", SCALAR_LAYOUTS[i], job_count));
+      if (first_aw_cycle[0] < 0) fail($sformatf("%s job wrote nothing", SCALAR_LAYOUTS[i]));
+      scalar = per_kcycle(records_below(0, window_limit(0)), window_cycles(0));
+      $display("scalar layout %s: %0d bytes, first AW %0d, last AW %0d, %0d fields per 1,000 cycles",
+               SCALAR_LAYOUTS[i], job_completion(0)[71:48], first_aw_cycle[0], last_aw_cycle[0], scalar);
+      if (scalar < lowest) lowest = scalar;
+    end
+    $display("FIGURE scalar_fields_per_kcycle %0d", lowest);
+  endtask
+
+  // CLOSE CHAINS
+  // Chains of depth 5 to 8 and 128 whose frames from the fifth on are spilled, with the shifter's
+  // close-bound assertion on. Each shape has two cases (depths 5 to 7, and 8 and 128), and each depth
+  // is a row of jobs, one for each buffer end offset within a 64-byte block (eight of them at depth 128
+  // beside the scalar shape).
+  task automatic test_chains(string shapes[$]);
+    foreach (shapes[i]) begin
+      for (int part = 1; part <= 2; part++) begin
+        string name = $sformatf("chains_%s_%0d", shapes[i], part);
+        load_case(name);
+        load_tables();
+        for (int k = 0; k < job_count; k++) begin
+          $display("%s job %0d: end offset %0d, %0d bytes, from %0d ns", name, k, job_descriptor(k)[5:0],
+                   job_completion(k)[71:48], longint'($realtime));
+          run_job(k);
+        end
+      end
+    end
   endtask
 
   // MAIN
@@ -2081,6 +2128,8 @@ module cygnus_ser_tb;
         cfg_drift_step = 0.00001;
         cfg_offset = 7.3;
       end
+      "chains": case_name = "chains_scalar_1";
+      "closes": case_name = "chains_close_1";
       default: fail({"unknown +test=", test});
     endcase
     clocks_configured = 1'b1;
@@ -2094,6 +2143,8 @@ module cygnus_ser_tb;
         test_resets();
       end
       "registers": test_registers();
+      "chains": test_chains('{"scalar"});
+      "closes": test_chains('{"close", "string", "sibling", "repeated"});
       "review": begin
         load_tables();
         run_jobs(0, job_count - 1);
