@@ -190,14 +190,18 @@ Reads are made only of 32-byte lines that hold a byte that the job needs:
 - the lines that hold a string, a bytes field or a packed array, read in
   bursts of up to four beats from the highest burst to the lowest.
 
-A line that stays in the line buffer is not read again within a job. The line
-buffer is emptied at the start of each job.
+A line that stays in the line buffer is not read again within a job, and a
+job whose object lines (the first kind above) fit in the line buffer, which
+holds four, reads each of them as a single beat once. The line buffer is
+emptied at the start of each job.
 
 Jobs
 ----
 
 A job is accepted when ``job_valid`` and ``job_ready`` are both high at a
-rising edge of ``core_clk``. ``job_data`` is laid out as follows.
+rising edge of ``core_clk``. Once ``job_valid`` is high, ``job_valid`` and
+``job_data`` are held until the job is accepted. ``job_data`` is laid out as
+follows.
 
 .. list-table::
    :header-rows: 1
@@ -213,10 +217,16 @@ rising edge of ``core_clk``. ``job_data`` is laid out as follows.
    * - 127:119
      - Message type ``T`` (0 to 511)
 
-One job runs at a time. ``job_ready`` is high only when no job is active, no
-completion is waiting, no table access is pending, the intake hold is
-released and the core domain is out of reset. A job stays active until its
-completion has been taken.
+One job runs at a time, and a job stays active until its completion has been
+taken. ``job_ready`` is high exactly when no job is active, no table access is
+pending in the core and the core copy of ``intake_hold`` is 0. That copy is
+held at 1 through a core reset and for a few cycles after it, as given under
+Resets. If the job or a table access is the last of these to clear,
+``job_ready`` rises in the cycle after the completion is taken or the core
+completes or abandons the access. If the hold is the last, ``job_ready`` rises
+by the fourth ``core_clk`` edge after the acknowledge of the ``CONTROL`` write
+that releases it, or at the edge from which the core copy follows ``CONTROL``
+after a core reset, if that is later.
 
 When the job ends, the block presents a completion and holds it until
 ``cpl_ready`` is high. ``cpl_data`` is laid out as follows.
@@ -269,11 +279,12 @@ When the job ends, the block presents a completion and holds it until
 
 Apart from ``WRITE_ERROR``, the status is the first error in the walk order
 defined below. ``WRITE_ERROR`` is reported only when the walk ended without
-an error. After an error, the contents of the buffer are undefined, but no
-byte outside ``[E - S, E)`` is written. Every write burst that was issued is
-completed, every outstanding read beat is accepted and dropped, and every
-write response is collected before the completion is presented, so nothing of
-a failed job reaches the next one.
+an error. After ``WRITE_ERROR``, every byte of the message has been written
+once with exact strobes, as on success. After the other errors, the contents
+of the buffer are undefined, but no byte outside ``[E - S, E)`` is written.
+Every write burst that was issued is completed, every outstanding read beat is
+accepted and dropped, and every write response is collected before the
+completion is presented, so nothing of a failed job reaches the next one.
 
 Schema tables
 -------------
@@ -425,10 +436,9 @@ The descriptor table has 2,048 entries of 64 bits.
 
 The kind numbers are those of the protocol-buffer descriptor types. A
 descriptor is valid when bit 63 is set, the field number is not 0, the kind
-is one of the table, packed is set only with repeated on a kind of memory
-width 1, 4 or 8, and, for kind ``message``, the child type is any value (its
-header is checked when the child is entered). Only descriptors of present
-fields are checked.
+is one of the table, packed is set only with repeated on a scalar kind, and,
+for kind ``message``, the child type is any value (its header is checked when
+the child is entered). Only descriptors of present fields are checked.
 
 Each record starts with the key, the varint of ``(field number << 3) | wire
 type``. A packed field has wire type 2.
@@ -446,8 +456,8 @@ enclosing submessage's close may then come later than the bound in the plan.
 
 The field's slot is at ``base + offset``, where the engine first clears the
 offset's low bits to the slot's alignment: the memory width for a scalar
-(1, 4 or 8 bytes) and 8 for every other slot. The schema must keep slots
-clear of the bitmap.
+field that is not repeated (1, 4 or 8 bytes) and 8 for every other slot. The
+schema must keep slots clear of the bitmap.
 
 .. list-table::
    :header-rows: 1
@@ -554,13 +564,18 @@ are ignored.
      - R/W
      - ``0x1``
      - Bit 0 ``intake_hold``: while 1, no new job is accepted once the
-       current one completes
+       current one completes. After a write that sets it, ``job_ready`` is
+       low from the fourth ``core_clk`` edge after the ``cfg_clk`` edge at
+       which the write is acknowledged, when the two edges do not coincide
    * - ``0x0004``
      - ``STATUS``
      - R
      -
      - Bit 0 ``idle``: no job active and no completion waiting, with the
-       intake held; bit 1 ``core_ready``: the core domain is out of reset
+       intake held; bit 1 ``core_ready``: the core domain is out of reset.
+       During a core reset, ``STATUS`` reads ``core_ready`` 0 and ``idle`` 1,
+       except that ``idle`` can still read 0 in the first ``cfg_clk`` cycle
+       in which ``core_ready`` reads 0
    * - ``0x0008``
      - ``ID``
      - R
@@ -578,10 +593,18 @@ are ignored.
      - Descriptor ``i``: low word at ``0x4000 + 8 * i``, high word at
        ``0x4000 + 8 * i + 4``
 
-Other addresses read as 0 and ignore writes. ``CONTROL``, ``STATUS`` and
-``ID`` are in the ``cfg_clk`` domain and are acknowledged without a
-crossing. ``STATUS`` bits are synchronized from the core domain and lag it by
-up to three ``cfg_clk`` cycles.
+Other bits of ``CONTROL`` and ``STATUS`` read as 0 and ignore writes, and so
+do other addresses. ``CONTROL``, ``STATUS`` and ``ID`` are in the ``cfg_clk``
+domain. An access to them, a descriptor low-word write and an access to an
+address with no register are acknowledged without a crossing. Such an access
+is acknowledged at the first ``cfg_clk`` edge that samples ``reg_req``, but
+not before the third ``cfg_clk`` edge after the acknowledge of the previous
+table access, because the block first waits for that acknowledge to fall
+through its synchronizer. A configuration reset adds no wait, as the
+acknowledge of an access that it abandons falls within the minimum reset
+length. ``reg_ack`` falls at the first ``cfg_clk`` edge that samples
+``reg_req`` low. ``STATUS`` bits are synchronized from the core domain and lag
+it by up to three ``cfg_clk`` cycles.
 
 Table access
 ~~~~~~~~~~~~
@@ -687,12 +710,16 @@ A reset of one domain alone leaves the other able to finish:
 - After a core reset, a table access whose request is still high and that
   the core had not completed before the reset is done again from the start.
   This is harmless because a table access has no side effect beyond its own
-  write. An access that the core had completed is not done again, and its
+  write. It is performed before any job offered through the reset is
+  accepted. An access that the core had completed is not done again, and its
   read data is kept.
 - After a configuration reset, the core side abandons an access that it has
   not yet performed as soon as it sees the request low. It takes the address
   and data from the configuration side only when it performs the access. The
-  configuration side starts no request until it sees the acknowledge low.
+  configuration side starts no request until it sees the acknowledge low. The
+  host may keep ``reg_req`` high through a configuration reset. The block then
+  takes the request as a new access when the reset ends, and a write is
+  performed then even if it was performed before the reset.
 - The core copy of ``intake_hold`` resets to held and follows ``CONTROL``
-  once the core domain is out of reset, so a core reset never releases the
-  hold. A configuration reset sets the hold.
+  from the eighth ``core_clk`` edge after ``core_rst_n`` rises, so a core
+  reset never releases the hold. A configuration reset sets the hold.

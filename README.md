@@ -152,8 +152,7 @@ Each is given in full in the closure notes, Known weaknesses.
   before the crossing change too (design review).
 - The core can accept a job in the cycle a register request reaches it; the interface note states
   the order as the ports show it (design review, case 27).
-- The bench does not check the core outputs from the third edge after a reset falls to the fourth
-  after it rises, and a table access requested in core reset shows its acknowledge only in the long
+- In the bench, a table access requested in core reset shows its acknowledge only in the long
   resets.
 - The five-cycle close bound does not hold after a repeated field of count zero, which the host
   does not write (interface note, Object memory).
