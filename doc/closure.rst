@@ -176,8 +176,9 @@ that CI runs.
 Line count
 ----------
 
-``LINE_COUNT`` is 4: at 2 the block has 60,153 cells but the scalar figure falls to 641, and at 3 to
-942 (runs r04 and r05). The specification's size of about 50,000 cells is an estimate; the plan
+``LINE_COUNT`` is 4: at 2 the block has 63,000 cells but the lowest scalar figure falls to 162, and
+at 3 to 652, because three slot lines and the bitmap line in use no longer fit (run r34, measured
+with the bench on the frozen RTL with the parameter changed in a scratch copy). The specification's size of about 50,000 cells is an estimate; the plan
 is corrected to about 65,000 cells at ``LINE_COUNT`` 4, and the locked ``cells`` limit is a ceiling that
 the design meets. Two to six lines are accepted, and the scalar figure holds at the chosen four.
 
@@ -260,8 +261,18 @@ constants in ``checks/sram_margins.py`` are the kit's Liberty table points.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 55cac54. It was frozen first at 18f3aa7 and changed twice during
-closure, each time for a reason from a report or a review:
+The RTL is frozen at commit cab746f. It was frozen first at 18f3aa7, then at 55cac54 after two
+changes during closure, each for a reason from a report or a review, and it was changed once more
+for two defects found after release 1.1:
+
+- The frame stack refills a flop slot from the SRAMs when its frame is popped or closed, so that
+  the pop and close of every frame from the fifth down find it in the flops. Before, each read one
+  frame SRAM word on the close path, and closes at depth five and below were placed up to seven
+  cycles after the last body byte against the bound of five (runs ``chains`` and ``closes``).
+- A presence reload is answered without a place in the fetch unit's delivery order, and the line
+  buffer replaces its least recently used free line. Before, every field behind a reload that
+  missed waited for its line, and the round-robin choice evicted slot lines still in use, so the
+  scalar figure fell to 946 and 937 with a six-line bitmap and the slots in two and three lines.
 
 - The AR channel's output register loads on ``~m_axi_arvalid | m_axi_arready`` from a registered skid
   entry, so ``m_axi_arready`` reaches 48 endpoints through five gates instead of 94 through seven
@@ -272,7 +283,8 @@ closure, each time for a reason from a report or a review:
   register read under a queued job could return the walker's word (the ``resets`` run now shows it on
   the old RTL). The change was reviewed as the design review describes.
 
-Bench, coverage, mutants and equivalence ran again on the frozen RTL (run r18).
+Bench, coverage and mutants ran again on the frozen RTL in the working copy (run r34), and
+equivalence and the layouts run in release run r34. The die, core and macros are unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -281,11 +293,11 @@ Bench, coverage, mutants and equivalence ran again on the frozen RTL (run r18).
      - Value
      - Run
    * - Synthesized cells
-     - 65,001 standard cells and 16 macros (65,017 instances in the synthesis report)
-     - r18
+     - 66,496 standard cells and 16 macros, 12,572 flops
+     - r34
    * - Standard-cell area after the scan swap
-     - 9,443 um2
-     - r18
+     - 9,609 um2 (22,269 um2 with the macros, 52.0% of the core)
+     - r34
    * - Core
      - 252.288 x 168.480 um, inset 0.54 um from the die
      - r18
@@ -361,11 +373,17 @@ checks or by reasoning, and are not fixed.
   budget at this insertion holds (the plan, Clock uncertainty).
 - Global placement packs the logic into the west and north (target density 0.60), and the east half
   under the ring stays empty. Spreading it at 0.45 cost 240 ps of WNS at placement (run r17).
-- Four mutants of the control draw cannot be seen at any port. Without the walker's early frame pop
-  a close takes one more cycle, which only the shifter's close assertion sees, and mutant runs
-  strip assertions. The walker's simple-field test only adds loads of field registers that every
-  later reader reloads first. ``fetch.busy`` and the job unit's completion gate enable only change
-  when clocks run, which costs power only.
+- Five mutants survive the draw (run r34), and none of them can be seen at any port. The walker's
+  simple-field test only adds loads of field registers that every later reader reloads first.
+  ``fetch.busy`` and the job unit's completion gate enable only change when clocks run, which costs
+  power only. A push that no longer cancels a pending context refill, and a refill flag that comes
+  out of a start set, change nothing that a legal input reaches: the walker pushes into a slot at
+  least about fifteen cycles after the pop that asked for its refill, which lands two cycles after
+  that pop, and at a start no slot is held, so the stray refill is overwritten by the slot's first
+  push. The close chains' cycle budget (5,704 cycles for a depth-128 chain, 5,672 measured) catches
+  a missing end offset refill or early frame pop, which cost one cycle a close and which only the
+  shifter's assertion saw before, because mutant runs strip assertions. The budget cannot see the
+  one to four cycles that such a mutant costs at depths five to eight.
 - The crossing race test at the ports (``resets``) passes on the RTL before the crossing change too:
   a repeated table write carries the same data, so no port shows it. The register read under a
   queued job is the test that fails on the old RTL.
@@ -383,6 +401,17 @@ checks or by reasoning, and are not fixed.
 - The five-cycle close bound is not held when a submessage's last present field is a repeated field
   of count zero, which the host does not write (interface note, Object memory). The assertion in
   the shifter exempts exactly those closes.
+- The frame stack's refills are never late with the walker and place stage as they are, because a
+  pop or close of a slot comes at least twelve cycles after the one that asked for its refill. So
+  the bench never reaches the stack's own SRAM reads for a pop or close, a refill cancelled by a
+  push or open, or one read serving two refills (coverage lists the fallback's arms). Those were
+  run only in a scratch unit test of the frame stack against a reference stack, with pops and
+  closes one to three cycles apart, which is not kept in the repository.
+- Each move of the walk to a lower presence word costs one cycle for the reload's token, so the
+  scalar figure stays under 1,000 (990 to 992 on the three layouts, run r34).
+- The tests of a failed presence reload and of a slot line read twice depend on the line buffer's
+  four lines and its replacement order: with either changed, the faulted line may stay resident
+  and the job ends OK, which the bench reports as a failure, not as a pass.
 - The Liberty views keep the specified BUFx2 driver on the data inputs, so they understate hold at
   the inputs by a median of 12.5 ps at SS (at most 38.7 ps, r19). The three SPEF views are one extraction, because the kit's
   extraction rules hold one model.

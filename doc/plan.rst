@@ -84,7 +84,8 @@ The walker sends the fetch unit one token per step of the walk order:
      - The job's last token
 
 ``READ`` returns its word to the walker and goes no further, unless the read
-failed, in which case the fetch unit sends ``ERROR`` in its place. ``END``
+failed, in which case the fetch unit sends ``ERROR`` in its place. A presence
+reload is a ``READ`` of kind 1, which has no place in that order (below). ``END``
 leaves the fetch unit only after every read that the job issued has returned,
 so the drain of read beats is finished when ``END`` reaches the encoder.
 
@@ -93,9 +94,13 @@ Presence and the close bound
 
 On entry to an object the walker reads every presence word from word 0 up,
 and notes the lowest present position. It keeps the highest word, which it
-walks first, and reloads a lower word when the walk reaches it. A priority
-encoder finds the next present position below the current one, so absent
-fields cost no cycle. Because the lowest present position is known, the
+walks first, and the word below it. When the walk moves down to a word, the
+walker reloads the next lower one with a ``READ`` of kind 1. The fetch unit
+answers a reload without giving it a place in its delivery order, so the
+fields behind it never wait for its line, and the walker itself sends
+``ERROR`` (``READ_ERROR``) when a reload fails. The reload's token costs one
+cycle at each move to a lower word. A priority encoder finds the next present
+position below the current one, so absent fields cost no cycle. Because the lowest present position is known, the
 close token follows the last present field at once, with no read. The frame
 keeps the parent's lowest present position, so a parent's close after a
 child's close needs no read either. This is the fix for the case where a
@@ -106,7 +111,7 @@ The bound is that a submessage's key and length are placed at most five
 cycles after its last body byte, not counting cycles in which the ring holds
 the place stage. The walker pops the parent's frame in the cycle that the
 child's last token leaves, and the place stage takes three cycles for a
-close. The bound does not hold when the child's last present field is a
+close. Both find their frame in the flops at any depth (below). The bound does not hold when the child's last present field is a
 repeated field with a count of zero, which the host never writes that way,
 because the walker learns from the count read that nothing follows. An
 assertion in the shifter checks the bound on every other close in every
@@ -129,6 +134,19 @@ been placed, so a push or a reload never reuses a frame whose end offset is
 still needed. The walker waits when it would need such a frame. A frame is
 spilled to the SRAMs only once its end offset has been written, and the
 walker waits when every flop frame is still unwritten.
+
+Frame ``f`` is held in flop slot ``f mod 4``. When the walker pops frame
+``f`` of four or more, the stack reads the context of frame ``f - 4`` back
+from the SRAMs into that slot, and when the place stage closes such a frame,
+it reads back the end offset of frame ``f - 4`` in the same way. The read
+starts in the next cycle and lands a cycle later. The next pop or close of
+the slot comes at least twelve cycles later, so it finds its frame in the
+flops and the close bound holds at every depth. A push or an open into the
+slot before the data lands cancels the refill. A slot refilled from the
+SRAMs is clean, so its spill writes nothing. The SRAM port serves the
+stack's own reads for a pop or close first, then end offset refills, then
+context refills, then spills. Should a refill ever be late, the pop or close
+reads its frame itself, one cycle later.
 
 Streams
 ~~~~~~~
@@ -185,7 +203,8 @@ Errors
 ~~~~~~
 
 Every error travels as a token in walk order. The walker's errors
-(``BAD_SCHEMA``, ``BAD_OBJECT``, ``FRAME_OVERFLOW``) are sent as ``ERROR``.
+(``BAD_SCHEMA``, ``BAD_OBJECT``, ``FRAME_OVERFLOW``, and ``READ_ERROR`` for a
+failed presence reload) are sent as ``ERROR``.
 A failed read becomes an ``ERROR`` at the place of the data that it carried.
 The place stage tests overflow on each chunk. The first error that reaches
 the place stage sets the status, stops the walker and makes every later token
@@ -202,7 +221,10 @@ figures, each held as a goal:
 
 - ``FIGURE scalar_fields_per_kcycle N``: fields placed per 1,000 cycles over
   at least 1,000 consecutive present scalar fields whose lines are resident.
-  The goal is at least 950.
+  The goal is at least 950. The run measures three layouts of the scalar job
+  and prints the lowest: 1,024 fields with a 16-word bitmap and the slots in
+  two lines, and 1,400 fields with a 22-word bitmap in six lines and the
+  slots in two or in three lines.
 - ``FIGURE string_bytes_per_kcycle N``: bytes placed per 1,000 cycles over
   back-to-back strings, bytes fields and fixed-width packed arrays (packed
   bool included) of at least 4 KB each. The goal is at least 30,400, which

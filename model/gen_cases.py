@@ -288,6 +288,7 @@ class Case:
         self.write_errors = set()
         self.jobs = []  # (job word, result)
         self.forced = {}  # job index: status
+        self.read_once = set()  # jobs that read each of their lines once, faults on a second read beside them
 
     def run(self, job):
         headers, descriptors = self.schema.tables()
@@ -355,7 +356,7 @@ class Case:
             final = self.run(job)
             if index in self.forced:
                 final = error_result(job, final, self.forced[index])
-            elif self.reread_errors & set(final.reads):
+            elif self.reread_errors & set(final.reads) and index not in self.read_once:
                 raise AssertionError(f"{self.name} job {index} reads a line that fails when read again")
             if (final.completion, final.message) != (result.completion, result.message):
                 raise AssertionError(f"{self.name} job {index} changed by a later placement")
@@ -719,7 +720,8 @@ def case_overflow(seed):
     return case
 
 
-def faulty_job(case, message_type, obj, status, read_lines=(), size=None, write_lines=None, reread_lines=()):
+def faulty_job(case, message_type, obj, status, read_lines=(), size=None, write_lines=None, reread_lines=(),
+               read_once=False):
     case.image.boundary()
     root = case.image.place(obj)
     case.image.boundary()
@@ -729,7 +731,10 @@ def faulty_job(case, message_type, obj, status, read_lines=(), size=None, write_
     if write_lines:
         message = case.probe(message_type, root, end).message()
         case.write_errors.update(write_lines(end - len(message), end))
-    return case.submit(message_type, root, status=status, size=size, end=end, forced=bool(reread_lines))
+    if read_once:
+        case.read_once.add(len(case.jobs))
+    return case.submit(message_type, root, status=status, size=size, end=end,
+                       forced=bool(reread_lines) and not read_once)
 
 
 def line_of(address):
@@ -848,6 +853,29 @@ def case_errors(seed):
     base = image.allocate(rotation.size, 256)
     faulty_job(case, rotation, Obj(rotation, values, address=base), model.READ_ERROR, reread_lines=[base + 32])
     faulty_job(case, rotation, Obj(rotation, values, address=image.allocate(rotation.size, 256)), model.OK)
+
+    # Use counts of the line buffer. The walk needs exactly four lines at a time, and every line of the
+    # object and of its string fails when read a second time, so the job passes only if no live line is
+    # evicted. Lines 0, 1 and 2 of the object take buffer lines 0, 1 and 2 in turn. The string's slot
+    # reads are the only use of buffer line 2, and line 4 must then replace it while lines 0, 1 and 3
+    # stay. The list gives the object line of each field in walk order, from the last field down.
+    order = [1, 2, 0, 1, 3, 4] + [0, 1, 3, 4] * 2
+    cursor = {0: 8, 1: 32, 3: 96, 4: 128}
+    fields = []
+    for position, line in enumerate(reversed(order)):
+        if line == 2:
+            fields.append(Field(position + 1, STRING, offset=64))
+        else:
+            fields.append(Field(position + 1, FIXED32, offset=cursor[line]))
+            cursor[line] += 4
+    buffered = schema.add(MessageType(fields))
+    image.boundary()
+    address = image.allocate(32, 256)
+    values = {position: rng.getrandbits(32) for position in range(len(fields))}
+    values[len(fields) - 2] = At(text[:24], address)
+    base = image.allocate(buffered.size, 256)
+    lines = [base + 32 * line for line in range(5)] + [address]
+    faulty_job(case, buffered, Obj(buffered, values, address=base), model.OK, reread_lines=lines, read_once=True)
     return case
 
 

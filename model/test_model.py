@@ -394,11 +394,12 @@ def replay(folder):
         job, completion = word >> 128, word & ((1 << 128) - 1)
         result = model.run_job(headers, descriptors, memory, faults[1], faults[2], job)
 
-        # A job on a line that fails when read again passes in the model and is expected to end
-        # with READ_ERROR.
+        # A job on a line that fails when read again passes in the model. It ends with READ_ERROR,
+        # or as in the model where the line buffer reads each of its lines once.
         if faults[3] & set(result.reads):
             assert result.status == model.OK, index
-            result = gen_cases.error_result(job, result, model.READ_ERROR)
+            if completion != result.completion:
+                result = gen_cases.error_result(job, result, model.READ_ERROR)
         assert result.completion == completion, index
         covered = bytearray()
         for entry in expect.pop(index, []):

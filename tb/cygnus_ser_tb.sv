@@ -15,6 +15,8 @@ module cygnus_ser_tb;
   localparam int LONG_RESET_CYCLES = 200;
   localparam int RING_BYTES = 16384;
   localparam int HOLD_CYCLES = 2000;  // longer than a walk needs to fill the ring
+  localparam int DEEP_CLOSE_BYTES = 256;  // close chains longer than this are the depth-128 row
+  localparam int DEEP_CLOSE_CYCLES = 5704;  // at most 5672 measured from the offer to the completion, plus 32
   localparam logic [31:0] BLOCK_ID = 32'h4353_4552;
 
   localparam logic [15:0] CONTROL = 16'h0000;
@@ -2080,6 +2082,9 @@ module cygnus_ser_tb;
   // close-bound assertion on. Each shape has two cases (depths 5 to 7, and 8 and 128), and each depth
   // is a row of jobs, one for each buffer end offset within a 64-byte block (eight of them at depth 128
   // beside the scalar shape).
+  // A close of a spilled frame normally finds its end offset already refilled into the flops. Without
+  // the refills the depth-128 close chain writes the same bytes 124 cycles later, so its jobs are held
+  // to a cycle budget.
   task automatic test_chains(string shapes[$]);
     foreach (shapes[i]) begin
       for (int part = 1; part <= 2; part++) begin
@@ -2087,9 +2092,19 @@ module cygnus_ser_tb;
         load_case(name);
         load_tables();
         for (int k = 0; k < job_count; k++) begin
+          longint offered = cycle;
+          longint cycles;
           $display("%s job %0d: end offset %0d, %0d bytes, from %0d ns", name, k, job_descriptor(k)[5:0],
                    job_completion(k)[71:48], longint'($realtime));
           run_job(k);
+
+          cycles = cycle - offered;
+          if (shapes[i] == "close" && job_completion(k)[71:48] > DEEP_CLOSE_BYTES) begin
+            $display("%s job %0d: %0d cycles from the offer to the completion", name, k, cycles);
+            if (cycles > DEEP_CLOSE_CYCLES)
+              fail($sformatf("%s job %0d took %0d cycles, over the budget of %0d", name, k, cycles,
+                             DEEP_CLOSE_CYCLES));
+          end
         end
       end
     end

@@ -1,0 +1,123 @@
+Run r34: the frozen RTL of two defects, its function and its release run
+=========================================================================
+
+Run r34 checks the RTL frozen at commit cab746f, which mends two defects of
+release 1.1's RTL, and builds and signs off its three levels. Its function
+checks ran in the working copy. Its release run builds ``cygnus_ser``,
+``cygnus_ser_eco`` and ``cygnus_ser_compact`` from a fresh clone of
+cab746f beside the project's locked limits, with an empty build folder under
+``/var/cache``, by ``make synth``, ``make -k -j2 eco compact`` and ``make
+signoff SIGNOFF_ARGS=--release``.
+
+The defects
+-----------
+
+Close bound. A chain of objects of one type (a ``sint32`` at position 0, a
+child of the same type at position 1), with the parent's scalar after each
+child, broke the shifter's close-bound assertion at every buffer end offset
+modulo 64 from depth five on. Depth four passed at every offset with no
+slack. The frame stack keeps four frames in flops, and once a slot had been
+reused, the walker's pop of the parent frame and the place stage's close of
+the child's end offset each read the frame SRAMs, a cycle each:
+
+::
+
+   chains_scalar_1 depth 5 (22 bytes): 64 end offsets run, 64 fail (64 assertion lines), 0 pass
+   chains_scalar_1 depth 6 (26 bytes): 64 end offsets run, 64 fail (128 assertion lines), 0 pass
+   chains_scalar_1 depth 7 (30 bytes): 64 end offsets run, 64 fail (192 assertion lines), 0 pass
+   chains_scalar_2 depth 8 (34 bytes): 64 end offsets run, 64 fail (256 assertion lines), 0 pass
+   chains_scalar_2 depth 128 (610 bytes): 64 end offsets run, 64 fail (7936 assertion lines), 0 pass
+
+Each job fires once for every level whose frame was spilled. The same chains
+with nothing, a string, another submessage or the next repeated element after
+each child passed before the mend. A scratch copy of the bench that counts
+the closes instead of stopping found the worst seven cycles after its last
+body byte.
+
+Scalar rate. With a 22-word bitmap in six lines and the slots of 1,400
+scalar fields in two or three lines, the figure fell below the goal, because
+the walker's presence reload travelled in order with the fields through the
+fetch unit's delivery queue, and the round-robin replacement evicted slot
+lines still in use:
+
+::
+
+   scalar layout workload: 955 fields per 1,000 cycles
+   scalar layout scalar_two_lines: 10980 bytes, first AW 275176, last AW 276623, 946 fields per 1,000 cycles
+   scalar layout scalar_three_lines: 11201 bytes, first AW 430971, last AW 432438, 937 fields per 1,000 cycles
+
+The mend
+--------
+
+A pop or close of frame ``f`` of four or more stores a request for frame
+``f - 4`` of the same slot, which the frame stack reads back from its SRAMs
+from the next cycle on. A push or an open into the slot cancels it, a slot
+refilled so is clean and its spill writes nothing, and the old SRAM reads
+stay as the fallback. A presence reload is a ``READ`` of kind 1, which the
+fetch unit answers without a delivery entry. ``END`` waits for every answer,
+and the walker sends ``ERROR`` with ``READ_ERROR`` when a reload fails. The
+line buffer replaces its least recently used free line.
+
+Function (working copy, cab746f)
+--------------------------------
+
+``signoff run signoff/cygnus_ser.toml --only lock,design,bench,coverage,mutants``
+on the first set of tests, then with ``--only design,bench,coverage,mutants``
+in a clone of the working copy once the tests for the survivors were in:
+
+::
+
+   PASS  bench        15 of 15 items passed
+   PASS  coverage     lines 99.6 % (1494 of 1500), branches 98.373 % (786 of 799)
+   PASS  mutants      all 27 of 30 caught, control 14 of 20 caught      (first tests)
+   PASS  mutants      all 29 of 30 caught, control 16 of 20 caught      (final tests)
+   bench_scalar_fields_per_kcycle=990 bench_string_bytes_per_kcycle=30853 bench_packed_bytes_per_kcycle=31348
+   rtl_simulation_s 18.9
+
+Five mutants of the first draw survived that are new with the mend. Three
+now fail a test: a line buffer use count released on the wrong line fails a
+job whose lines fail when read twice (``errors``), and an end offset refill
+that is never asked for fails the depth-128 close chains' cycle budget
+(5,704 cycles, 5,672 measured; a mutant took 5,796), which also catches the
+walker's early frame pop, an old survivor. Two cannot be seen at any port
+(closure notes, Known weaknesses).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before (release 1.1's RTL)
+     - After (cab746f)
+   * - Bench runs
+     - 9, pass
+     - 11, pass (``chains`` and ``closes`` added)
+   * - Mutants caught, all and control
+     - 29 of 30, 17 of 20 (r28)
+     - 29 of 30, 16 of 20
+   * - Close-bound assertion on the chains
+     - fires at every offset from depth 5
+     - never fires
+   * - Scalar figure, three layouts
+     - 955, 946, 937
+     - 990, 991, 992
+   * - Synthesized cells
+     - 65,001
+     - 66,496
+
+The figure with the line buffer at two and three lines, measured on the
+frozen RTL with ``LINE_COUNT`` changed in a scratch copy: 691, 616 and 162
+at 2, and 990, 991 and 652 at 3 (63,000 cells at 2). ``LINE_COUNT`` stays 4.
+
+The uncovered arms are the frame stack's fallback reads for a pop or close
+(never reached, since no refill is late) and the arms listed before. The new
+survivors are listed in the closure notes, Known weaknesses.
+
+Release run
+-----------
+
+::
+
+   clone of cab746f, make synth             08:37 to 08:39 UTC
+   make -k -j2 eco compact                  from 08:39
+
+Not yet run when recorded: everything after the clock tree.

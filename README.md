@@ -14,30 +14,40 @@ encoder (orange), shifter (red) and walker (blue) between them.
 
 ## Status
 
-Release 1.1, from commit b184674, is the signed-off release. Its release run, r28, built both
-steppings from a clean checkout of that commit beside the locked limits with `make signoff
-SIGNOFF_ARGS=--release`, and `signoff` (the machine's sign-off command) gave SIGNOFF PASS under
-`--release` on `cygnus_ser` (29 checks pass, 5 not applicable) and `cygnus_ser_eco` (30 pass, 4 not
-applicable). Every project check passed on r28's databases. Every figure on an SRAM path, the power
-and the IR drop are estimates, because the kit's SRAMs have one typical model (known weaknesses).
+The RTL was changed after release 1.1 for two defects, and it is frozen again at commit cab746f
+(closure notes, RTL freeze). Closes at nesting depth five and below were placed up to seven cycles
+after their last body byte against the bound of five, and the scalar figure fell to 937 when a
+workload's bitmap and slot lines did not fit the line buffer. The frame stack now refills its flop
+slots from its SRAMs, presence reloads no longer hold up the fields behind them, and the line
+buffer replaces its least recently used line. On the frozen RTL every bench run passes, coverage
+and mutants pass, and the lowest scalar figure is 990 (run r34, in the working copy).
 
-Release 1.2 is in progress: its release run has not ended, so it is not signed off. It adds the
-compact derivative, `cygnus_ser_compact`, on a 38,547 um2 die, built by the same flow, which now
-takes its settings by level. Run r30 (commit e12c764 to detailed route, its routed rounds, fill and
-GDS by the scripts of 89e260b) gave SIGNOFF PASS on the compact, its figures are recorded in
-`runs/signoff.csv`, and every project check passed on it. Release run r31 was cut off and its build
-folder lost with those of r28 and r30. Release run r32 (clone of 8cc636e, which changes records and
-documents only against r31's commit) started again from an empty build folder. Its compact differs
-from r30's from global route on, and its clock repair, repeated, mirrored two cells either way; its
-first stepping's clock repair mirrored one register the other way from r28, as r31's did (run
-record r32). Run r33 built release 1.1's flow (commit b184674) beside it: every database up to the
-clock tree equals r32's, and from r32's clock repair database its route and final DEF and netlist
-equal the current flow's byte for byte (run record r33). The second stepping's rounds, the three
-`--release` sign-offs and the checks of r32 are still to run. `signoff/pending` is empty.
+No layout of the frozen RTL is signed off yet. Release run r34 builds the three levels from a
+clean clone of cab746f beside the locked limits, with an empty build folder, and signs them off
+with `make signoff SIGNOFF_ARGS=--release`. It was still running when this README was written,
+so release 1.2 (the compact derivative and the new RTL) is open.
+
+Release 1.1, from commit b184674 (RTL 55cac54), is the last signed-off release. Its release run,
+r28, gave SIGNOFF PASS under `--release` (`signoff`, the machine's sign-off command) on
+`cygnus_ser` (29 checks pass, 5 not applicable) and `cygnus_ser_eco` (30 pass, 4 not applicable),
+and the compact derivative, `cygnus_ser_compact`, gave SIGNOFF PASS in run r30. The layout figures
+below are from those runs, on the netlist of RTL 55cac54, and are taken again from r34 when it
+ends. Every figure on an SRAM path, the power and the IR drop are estimates, because the kit's
+SRAMs have one typical model (known weaknesses). `signoff/pending` is empty.
 
 ## Targets and figures
 
-First stepping (`signoff/cygnus_ser.toml`): the design as closed from the frozen RTL. The other
+Function of the frozen RTL (cab746f), run r34 (`signoff run --only lock,design,bench,coverage,mutants`):
+
+| Target | Limit | r34 |
+|---|---|---|
+| Bench: every run passes | 11 runs | 11 of 11 (gate-level: not yet run) |
+| Line and branch coverage | 90% | 99.6% and 98.4% |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 |
+| Scalar fields (lowest of three layouts), string and packed bytes per kcycle | 950; 30,400; 30,400 | 990; 30,853; 31,348 |
+| Synthesized cells | at most 100,000 | 66,496 and 16 macros |
+
+First stepping (`signoff/cygnus_ser.toml`), on release 1.1's RTL. The other
 outcome of its clock repair, r24's, differs by at most 8 ps in any figure (closure notes).
 
 | Target | Limit | Release run r28 |
@@ -74,7 +84,8 @@ database, with 10 ps of hold uncertainty and a 75 ps transition limit.
 | Router violations, DRC, LVS; IR drop | none; 3% | none; 1.60% and 1.81% |
 
 Compact derivative (`signoff/cygnus_ser_compact.toml`): the first stepping's netlist on a smaller
-die with the second stepping's limits and no ECO (the plan, The compact derivative).
+die with the second stepping's limits and no ECO (the plan, The compact derivative), on release
+1.1's RTL.
 
 | Target | Limit | r30 (`signoff`) |
 |---|---|---|
@@ -118,6 +129,14 @@ every run).
 
 Each is given in full in the closure notes, Known weaknesses.
 
+- No layout of the frozen RTL cab746f is signed off yet, and the layout figures above are those of
+  release 1.1's RTL (release run r34 was still running).
+- The frame stack's refills are never late with the walker as it is, so the bench never reaches
+  the stack's own SRAM reads for a pop or close, a cancelled refill or a shared read. Those ran
+  only in a scratch unit test, which is not kept.
+- Each move of the walk to a lower presence word costs one cycle for the reload's token (scalar
+  figures 990 to 992, run r34).
+
 - The compact derivative signs off with thin margins: hold at FF +3.8 ps and data transition
   74.9 ps against 75 (run r30). Its timing-driven global placement diverges and reverts to an
   iteration at 0.18 overflow in every setting that keeps its repair (design review, case 34). Its
@@ -146,10 +165,10 @@ Each is given in full in the closure notes, Known weaknesses.
   driver (hold understated by 12.5 ps median); a top applies the integration notes' fixed view
   corrections, which a database with more optimism outgrows (integration notes, View corrections).
   The three SPEF views are one extraction, since the kit's rules hold one model.
-- Equivalence against the RTL rests on 20,000 random cycles for 8 `frames.context_tag` bits, and 11
-  `m_axi_awaddr` bits were not compared there.
-- Four control mutants cannot be seen at any port, and the crossing race test passes on the RTL
-  before the crossing change too (design review).
+- On release 1.1's RTL, equivalence against the RTL rested on 20,000 random cycles for 8
+  `frames.context_tag` bits, and 11 `m_axi_awaddr` bits were not compared there.
+- Five mutants of the draw cannot be seen at any port (run r34), and the crossing race test passes
+  on the RTL before the crossing change too (design review).
 - The core can accept a job in the cycle a register request reaches it; the interface note states
   the order as the ports show it (design review, case 27).
 - In the bench, a table access requested in core reset shows its acknowledge only in the long

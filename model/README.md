@@ -33,10 +33,12 @@ regenerate each case and fail when the files in `tests/cases` differ from the ge
 | `random` | 40 | Random schema and graphs: every kind singular, repeated and packed, nesting to depth 4, a type of more than 64 fields, strings of 0 to 100 bytes, set presence bits with count 0, unused address and length bits set, offsets with low bits to be cleared |
 | `review` | 30 | Directed messages: sibling after a submessage, repeated submessages, packed negative varints, scalars sharing a line with a string slot, empty strings, upper bitmap words, 128 and 129 frames, bad pointers, descriptors and headers, an empty type |
 | `overflow` | 55 | One small message with buffer sizes cut before, at and inside every placement |
-| `errors` | 21 | Read faults on presence words, scalars, strings and packed arrays, write faults on the first and last burst, and every pairing of walk errors in order |
+| `errors` | 26 | Read faults on presence words, scalars, strings and packed arrays, write faults on the first and last burst, every pairing of walk errors in order, and faults that pass a line's first read in a job and fail its later ones: on a reloaded presence line, on a slot line read twice, and on every line of a job that the line buffer must read once |
 | `workload` | 3 | Throughput jobs, listed below |
 | `stalls` | 26 | Smaller random jobs for the runs with random latency and ready, the last six with objects at `0x2AAA_5000_0000` and `0x1555_6000_0000` so that reads held in the AR skid carry address bits 32 to 45 at both values |
 | `deep` | 16 | Trees nested 5 to 10 levels deep with objects spread over regions whose address bits 39 to 46 differ, and six jobs longer than the ring for the run with the write side held, in which the ring fills as a child at depth five closes or while the walker descends through pointers from each of the four flop slots |
+| `scalar_two_lines`, `scalar_three_lines` | 1 each | The workload's scalar job again with 1,400 present fields of mixed scalar kinds, a 22-word bitmap in six lines and the slots in two or three lines, for the lowest scalar figure |
+| `chains_SHAPE_1`, `chains_SHAPE_2` | 192 and 128 or 72 | Chains of one type at depths 5 to 7 and 8 and 128, each depth at every buffer end offset modulo 64 (eight of them at depth 128 except for the scalar shape). The shape is what follows each child in its parent: `scalar` (a `sint32`), `close` (nothing), `string`, `sibling` (another submessage) or `repeated` (the next element) |
 
 ## Workload jobs
 
@@ -49,6 +51,9 @@ regenerate each case and fail when the files in `tests/cases` differ from the ge
 The object of job 0 is aligned to 256 bytes. Its presence bitmap fills lines 0 to 3 of the object,
 and all 1,024 slots lie in lines 4 and 5 (offsets 128 to 191, so 64 fields share each 4-byte
 slot). The job reads 6 distinct lines.
+
+After the load window the workload run also runs the jobs of `scalar_two_lines` and
+`scalar_three_lines`, and `scalar_fields_per_kcycle` is the lowest of the three scalar figures.
 
 The streams of job 1 are walked from field 9 down to field 1:
 
