@@ -1001,8 +1001,9 @@ stepping), of which 2,869 um2 lie in the macro channels under soft
 blockages. The scan netlist fills 49% of the other 19,177 um2 (40% in the
 first stepping), and 56% after the design repair of detailed placement
 (10,776 um2), where the 75 ps limit inserts about twice the first
-stepping's buffers. Global placement targets a density of 0.66, 0.06 above
-the first stepping's 0.60, as the average rises by 0.09 to 0.13.
+stepping's buffers. Global placement targets a density of 0.70, 0.10 above
+the first stepping's 0.60, as the average rises by 0.09 to 0.13 (0.66 until
+the RTL of cab746f, below).
 
 Trial placement
 ~~~~~~~~~~~~~~~
@@ -1081,6 +1082,39 @@ paths are 33 to 34 ps short at the trial route, against 41.5 ps in the
 first stepping. The east end at 0.66 has the least TNS and congestion, so
 it stands. The layout picture of the trial shows the frame unit's logic in
 the pocket's west part and no region fuller than the first stepping's.
+
+With the RTL of cab746f (1,495 more cells) the timing-driven placement at
+0.66 did not revert: its overflow kept falling while its wire length
+doubled, and it stopped at 0.099 overflow with 887,443 um after detailed
+placement, whose clock repair then failed to legalize (DPL-0036, run r34).
+Three trials of the new netlist (run r34) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Global placement
+     - Wire after detailed placement
+     - Trial route WNS / TNS
+     - Pins over the limit
+   * - East end, 0.66, stopped at 0.2 overflow
+     - stops at 0.1985
+     - 483,898 um
+     - -146.7 / -14,403 ps
+     - 5,281
+   * - East end, 0.70
+     - reverts to 0.182
+     - 472,470 um
+     - -190.7 / -1,139 ps
+     - 1,136
+   * - East end, 0.74
+     - converges at 0.0986
+     - 492,953 um
+     - -203.0 / -4,096 ps
+     - 1,179
+
+We take 0.70, which has the least TNS and wire and the revert of the
+earlier builds.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~

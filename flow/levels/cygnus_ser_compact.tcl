@@ -33,7 +33,10 @@ if {[info exists ::env(FLOW_TREE_ARGS)]} {
 set level_trunk_length 40
 
 # PLACEMENT AND REPAIR
-set level_density 0.66
+# At 0.66 the netlist of RTL cab746f ran on to 0.099 overflow at twice the wire length instead of
+# reverting to an iteration near 0.18, and the clock repair's legalization failed (run r34). At 0.70
+# it reverts at 0.182 with the least TNS of the densities tried.
+set level_density 0.70
 if {[info exists ::env(FLOW_DENSITY)]} {
   set level_density $::env(FLOW_DENSITY)
 }
