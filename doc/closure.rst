@@ -179,7 +179,7 @@ Line count
 ``LINE_COUNT`` is 4: at 2 the block has 63,000 cells but the lowest scalar figure falls to 162, and
 at 3 to 652, because three slot lines and the bitmap line in use no longer fit (run r34, measured
 with the bench on the frozen RTL with the parameter changed in a scratch copy). The specification's size of about 50,000 cells is an estimate; the plan
-is corrected to about 65,000 cells at ``LINE_COUNT`` 4, and the locked ``cells`` limit is a ceiling that
+is corrected to about 66,500 cells at ``LINE_COUNT`` 4, and the locked ``cells`` limit is a ceiling that
 the design meets. Two to six lines are accepted, and the scalar figure holds at the chosen four.
 
 Second stepping
@@ -284,7 +284,8 @@ for two defects found after release 1.1:
   the old RTL). The change was reviewed as the design review describes.
 
 Bench, coverage and mutants ran again on the frozen RTL in the working copy (run r34), and
-equivalence and the layouts run in release run r34. The die, core and macros are unchanged.
+equivalence and the layouts run in release run r34. The floorplan stage sizes the core from the
+netlist, so the first stepping's core and die grew by 1.728 um in width.
 
 .. list-table::
    :header-rows: 1
@@ -299,14 +300,14 @@ equivalence and the layouts run in release run r34. The die, core and macros are
      - 9,609 um2 (22,269 um2 with the macros, 52.0% of the core)
      - r34
    * - Core
-     - 252.288 x 168.480 um, inset 0.54 um from the die
-     - r18
+     - 254.016 x 168.480 um, inset 0.54 um from the die
+     - r34
    * - Die
-     - 253.368 x 169.560 um, 42,961 um2
-     - r18
+     - 255.096 x 169.560 um, 43,254 um2
+     - r34
    * - Macros
      - 16, 12,660 um2
-     - r18
+     - r34
 
 Known weaknesses
 ----------------

@@ -5,7 +5,11 @@ Cygnus-SER is delivered to the chip's top level as one hard block,
 ``cygnus_ser``, in ASAP7. The chip places it eight times, once for each
 engine, and every copy is identical. The block holds its 16 SRAMs and uses
 M1 to M7. Figures in these notes were measured on the views of run r19 (first
-stepping) and run r20 (second stepping) unless another run is named.
+stepping) and run r20 (second stepping) unless another run is named. They
+describe the layout of release 1.1's RTL. The RTL frozen at cab746f widens
+the die to 255.096 x 169.560 um (43,254 um2), so the outline, the pins and
+the view figures below must be taken again from its release run (r34)
+before a top uses them.
 
 Outline and pins
 ----------------

@@ -11,7 +11,7 @@ nothing is ever patched. The chip has eight engines, so this block is built
 once and placed eight times.
 
 The block is one flat level, ``cygnus_ser``, in ASAP7, closed at 1.0 GHz at
-the SS corner with about 65,000 standard cells and 16 SRAM macros. Ports,
+the SS corner with about 66,500 standard cells and 16 SRAM macros. Ports,
 registers, data formats and the walk order are in the interface note
 (*Cygnus-SER interface*). This note covers how the block does it.
 
@@ -307,12 +307,14 @@ test enable.
 Size
 ----
 
-``LINE_COUNT`` (2 to 6, planned 4) sets only the line buffer. The design
-has 64,977 cells at 4 and 60,153 at 2, so no value in the range comes near
-the 50,000 first planned. The scalar goal of 950 fields per 1,000 cycles is
-met at 4 (955) but not at 3 (942) or 2 (641), because the scalar workload's
-presence reloads then evict its field lines. ``LINE_COUNT`` is therefore 4,
-and the planned size is corrected to about 65,000 cells.
+``LINE_COUNT`` (2 to 6, planned 4) sets only the line buffer, which
+replaces its least recently used free line, so that the bitmap's reloads
+take the bitmap's own line and the slot lines stay resident. The design has
+66,496 cells at 4 and 63,000 at 2, so no value in the range comes near the
+50,000 first planned. The scalar goal of 950 fields per 1,000 cycles is met
+at 4 (990 on the lowest layout) but not at 3 (652) or 2 (162), because three
+slot lines and the bitmap's line then no longer fit. ``LINE_COUNT`` is
+therefore 4, and the planned size is corrected to about 66,500 cells.
 
 Clock tree
 ~~~~~~~~~~
@@ -473,11 +475,11 @@ The die is a 3:2 rectangle whose core holds standard cells and macros at
      - 4
      - 5,618
 
-Synthesis of the RTL frozen again at the end of closure (``LINE_COUNT`` = 4)
-gives 65,001 standard cells and 16 macros (65,017 instances) and 9,443 um2
-of standard cells after the scan swap, so
-the core is (9,443 + 12,660) / 0.52 = 42,506 um2, which at 3:2 and on the
-row and track grid, with the width rounded down, is 252.288 x 168.480 um.
+Synthesis of the frozen RTL (``LINE_COUNT`` = 4) gives 66,496 standard
+cells and 16 macros and 9,609 um2 of standard cells after the scan swap, so
+the core is (9,609 + 12,660) / 0.52 = 42,825 um2, which at 3:2 and on the
+row and track grid, with the width rounded down, is 254.016 x 168.480 um
+(252.288 x 168.480 um for release 1.1's RTL).
 The floorplan stage computes the outline from the netlist. The pins sit on
 the die's edges and the core is inset from them (below).
 
@@ -504,9 +506,9 @@ Core inset
 ~~~~~~~~~~
 
 The core is placed inside the die with an inset on every side, and keeps
-its size for 52% utilization. With the current netlist (9,443 um2 of cells
-after the scan swap) the core is 252.288 x 168.480 um, and with an inset of
-0.54 um the die is 253.368 x 169.560 um, which is 42,961 um2.
+its size for 52% utilization. With the current netlist (9,609 um2 of cells
+after the scan swap) the core is 254.016 x 168.480 um, and with an inset of
+0.54 um the die is 255.096 x 169.560 um, which is 43,254 um2.
 
 With the core equal to the die, the top row's ground rail lay on the die
 edge. pdngen put an M2 to M5 via stack on that rail at every ground M5 strap
