@@ -23,9 +23,13 @@ buffer replaces its least recently used line. On the frozen RTL every bench run 
 and mutants pass, and the lowest scalar figure is 990 (run r34, in the working copy).
 
 No layout of the frozen RTL is signed off yet. Release run r34 builds the three levels from a
-clean clone of cab746f beside the locked limits, with an empty build folder, and signs them off
-with `make signoff SIGNOFF_ARGS=--release`. It was still running when this README was written,
-so release 1.2 (the compact derivative and the new RTL) is open.
+clean clone beside the locked limits, with an empty build folder, and signs them off with `make
+signoff SIGNOFF_ARGS=--release`. The new netlist widens the first stepping's die to 255.096 x
+169.560 um (43,254 um2, within the specification's 42,000 to 43,400). At the compact's placement
+density of 0.66 the new netlist's placement ran to twice the wire length and its clock repair
+failed, so the compact now places at 0.70 (commit f1f55b3, the plan's Trial placement) and r34
+builds it again from that commit. The run was still going when this README was written, so
+release 1.2 (the compact derivative and the new RTL) is open. Run record r34 gives its progress.
 
 Release 1.1, from commit b184674 (RTL 55cac54), is the last signed-off release. Its release run,
 r28, gave SIGNOFF PASS under `--release` (`signoff`, the machine's sign-off command) on
@@ -104,7 +108,7 @@ The project needs the installed tools of this machine: `signoff` (the machine's 
 which is the project's sign-off), Verilator, Icarus Verilog, Yosys with `read_slang`, OpenROAD,
 OpenROAD-flow-scripts (`$FLOW_HOME`) with its ASAP7 platform, KLayout with its Python module, and
 Python 3 with `pytest` and `protobuf` (CI installs the last two). The test command, which CI runs,
-is `make ci`, which CI runs with `-j2` (13 to 17 minutes): the model's tests, `signoff run --only
+is `make ci`, which CI runs with `-j2` (about 20 minutes): the model's tests, `signoff run --only
 lock,design,bench,coverage,mutants`, the four-state simulation, the flow of the first stepping and
 of the compact through global placement with the floorplan check and `signoff run --early`, and the
 ECO's route retry test.
