@@ -119,5 +119,46 @@ Release run
 
    clone of cab746f, make synth             08:37 to 08:39 UTC
    make -k -j2 eco compact                  from 08:39
+     both levels, floorplan to clock tree    08:39 to 08:53
+     first stepping clock repair             to 09:08
+     compact clock repair                    failed at 09:20 (DPL-0036)
+     first stepping global route             09:08 to 10:33
+   compact again from commit f1f55b3         from 10:05 (make compact)
+     floorplan to clock repair               10:05 to 10:25
+     global route                            from 10:25
+   first stepping detailed route             from 10:33 (heavy lock)
 
-Not yet run when recorded: everything after the clock tree.
+Synthesis gives 66,496 cells (65,001 on release 1.1's RTL), and the
+floorplan stage, which sizes the core from the netlist, gives a die of
+255.096 x 169.560 um (43,254 um2, the specification's range is 42,000 to
+43,400).
+
+First stepping:
+
+::
+
+   clock repair:   worst slack max 9.9, min -2.7     (r32 12.6, 4.5)
+   global route:   worst slack max -5.9, min 13.6    (r32 6.0, 13.4), no overflow
+
+The setup miss at global route is one path, the walker's descriptor bank
+select to ``walker.d_offset[12]`` along the south macro row; the hold miss
+at the clock repair is a scan path, which the global route's repair mends.
+
+Compact: at the placement density of 0.66 its timing-driven global
+placement did not revert after its divergence as in r30, but ran on to
+0.099 overflow while its wire length doubled (887,443 um after detailed
+placement). Its clock repair started at -553.8 ps and its legalization
+failed (DPL-0036). Three trial placements of the new netlist (the plan,
+Trial placement) chose a density of 0.70, which reverts at 0.182 overflow
+as r30 did at 0.66 (472,470 um after detailed placement). The compact was
+built again from that commit while the first stepping went on, and its
+clock repair gave setup +12.4 ps and hold +6.4 ps (r30 +10.2 and +5.0).
+
+The RTL moves the recorded figures (the cell count by 2.3%), so the sign-off
+runs with ``--release --record``, and its ``runs/signoff.csv`` and the first
+stepping's regenerated ``signoff/cygnus_ser.sources.toml`` (new die) are to
+be committed after it.
+
+Not yet run when recorded: the rest of the detailed routes, the second
+stepping's rounds, the compact's rounds, fill and GDS, the three sign-offs,
+the checks, the views, top-timing, margins and the clock budget.
