@@ -24,7 +24,7 @@ and mutants pass, and the lowest scalar figure is 990 (run r34, in the working c
 
 No layout of the frozen RTL is signed off yet. Release run r34 builds the three levels from a
 clean clone beside the locked limits, with an empty build folder, and signs them off with `make
-signoff SIGNOFF_ARGS=--release`. The new netlist widens the first stepping's die to 255.096 x
+signoff SIGNOFF_ARGS="--release --record"`, since the new RTL moves the recorded figures. The new netlist widens the first stepping's die to 255.096 x
 169.560 um (43,254 um2, within the specification's 42,000 to 43,400). At the compact's placement
 density of 0.66 the new netlist's placement ran to twice the wire length and its clock repair
 failed, so the compact now places at 0.70 (commit f1f55b3, the plan's Trial placement) and r34
@@ -45,11 +45,21 @@ Function of the frozen RTL (cab746f), run r34 (`signoff run --only lock,design,b
 
 | Target | Limit | r34 |
 |---|---|---|
-| Bench: every run passes | 11 runs | 11 of 11 (gate-level: not yet run) |
+| Bench: every run passes | 11 runs | 11 of 11; on the synthesized netlist 11 of 11 from four starts (final netlist not yet run) |
 | Line and branch coverage | 90% | 99.6% and 98.4% |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 |
 | Scalar fields (lowest of three layouts), string and packed bytes per kcycle | 950; 30,400; 30,400 | 990; 30,853; 31,348 |
 | Synthesized cells | at most 100,000 | 66,496 and 16 macros |
+
+Layout of the frozen RTL so far, release run r34 (not signed off, figures from the flow's own reports):
+
+| Stage | First stepping | Compact derivative |
+|---|---|---|
+| Die | 255.096 x 169.560 um, 43,254 um2 | 239.544 x 160.920 um, 38,547 um2 (fixed) |
+| Clock repair, setup and hold at the flow's margins | +9.9 ps; -2.7 ps (a scan path, mended at global route) | +12.4 ps; +6.4 ps |
+| Global route | -5.9 ps (one path); +13.6 ps; no overflow | |
+| Detailed route | 613,919 um, no violation | |
+| Route repair | +6.9 ps; +8.7 ps | |
 
 First stepping (`signoff/cygnus_ser.toml`), on release 1.1's RTL. The other
 outcome of its clock repair, r24's, differs by at most 8 ps in any figure (closure notes).
