@@ -104,6 +104,11 @@ walker's early frame pop, an old survivor. Two cannot be seen at any port
      - 65,001
      - 66,496
 
+Gate-level simulation of the synthesized netlist (``signoff run --only
+gatesim`` in the working copy, with the tests of cab746f, before the job
+added for a survivor): every run passes from three random starts and from
+all ones, in 221 s. The final netlist's part needs the layout.
+
 The figure with the line buffer at two and three lines, measured on the
 frozen RTL with ``LINE_COUNT`` changed in a scratch copy: 691, 616 and 162
 at 2, and 990, 991 and 652 at 3 (63,000 cells at 2). ``LINE_COUNT`` stays 4.
