@@ -315,8 +315,14 @@ Known weaknesses
 These were found by probes, by the testbench's authors, by the reviewers, by the project's own
 checks or by reasoning, and are not fixed.
 
-- The compact derivative signs off with thin margins: hold +3.8 ps at FF and data transition
-  74.9 ps against 75 ps (run r30). A change anywhere in its flow may cost either.
+- The compact derivative signed off with thin margins on release 1.1's RTL: hold +3.8 ps at FF and
+  data transition 74.9 ps against 75 ps (run r30). On the frozen RTL it does not close yet. Its
+  timing-driven placement at 0.66 ran to 0.099 overflow at twice the wire length, and its clock
+  repair failed to legalize. At 0.70 its global route's repairs ended at setup +5.3 ps, but the
+  stage's final legalization and incremental reroute left 500 paths from ``m_axi_rdata`` ports at
+  up to -367.4 ps (TNS -40,855 ps). Each runs from its port buffer through two to five hold buffers,
+  which the stream banks need because their clock comes about 53 ps after the port's reference at
+  FF, into the line banks, whose clock comes about 56 ps before it at SS (run record r34).
 - The compact's timing-driven global placement diverges in its last pass and reverts to an
   iteration at 0.18 to 0.21 overflow in every setting tried that keeps its repair, and detailed
   placement legalizes from there (design review, case 34).

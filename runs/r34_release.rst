@@ -159,11 +159,41 @@ as r30 did at 0.66 (472,470 um after detailed placement). The compact was
 built again from that commit while the first stepping went on, and its
 clock repair gave setup +12.4 ps and hold +6.4 ps (r30 +10.2 and +5.0).
 
+The first stepping then routed clean and its route repair closed:
+
+::
+
+   detailed route: Total wire length = 613919 um, 0 violations   (r32 601,531 um)
+   route repair:   worst slack max 6.9, min 8.7                  (r32 +9.1/+8.4; r28 +10.0/+10.1)
+
+The compact's global route failed. Its last repairs ended at setup +5.3 ps
+and hold +9.0 ps, but after the stage's final legalization and incremental
+reroute the report read setup -367.4 ps, with a TNS of -40,855 ps, on 501
+endpoints, 500 of them from ``m_axi_rdata`` ports (a probe grouped the
+violators by startpoint). Each such path runs from its port buffer through
+two to five hold buffers and long wires (29 fF on the port buffer, 22 fF on
+one hold buffer) into the line and stream banks:
+
+::
+
+   m_axi_rdata[131] -> fetch.line_bank[3].data[131]   -367.4 ps at SS
+   same port -> fetch.stream_bank[6].data[131]         +302.5 ps hold at FF
+
+The stream banks' clock comes about 53 ps after the port's reference at FF
+and the line banks' about 56 ps before it at SS, so the hold buffers that
+the stream banks need on the shared net delay the line banks' data. Why the
+final reroute lengthened these nets by so much, when the first stepping's
+did not, was not found. The compact's build was stopped before its detailed
+route, so that the second stepping's rounds and the steppings' sign-off
+could have the heavy lock, and the compact stays open.
+
 The RTL moves the recorded figures (the cell count by 2.3%), so the sign-off
 runs with ``--release --record``, and its ``runs/signoff.csv`` and the first
 stepping's regenerated ``signoff/cygnus_ser.sources.toml`` (new die) are to
-be committed after it.
+be committed after it. The steppings are signed off with ``make
+steppings-signoff`` once the second stepping's build ends; ``make signoff``
+as a whole waits for the compact.
 
-Not yet run when recorded: the rest of the detailed routes, the second
-stepping's rounds, the compact's rounds, fill and GDS, the three sign-offs,
-the checks, the views, top-timing, margins and the clock budget.
+Not yet run when recorded: the second stepping's rounds after the first,
+fill and GDS, the steppings' sign-offs and checks, and everything of the
+compact after its global route.

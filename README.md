@@ -27,8 +27,11 @@ clean clone beside the locked limits, with an empty build folder, and signs them
 signoff SIGNOFF_ARGS="--release --record"`, since the new RTL moves the recorded figures. The new netlist widens the first stepping's die to 255.096 x
 169.560 um (43,254 um2, within the specification's 42,000 to 43,400). At the compact's placement
 density of 0.66 the new netlist's placement ran to twice the wire length and its clock repair
-failed, so the compact now places at 0.70 (commit f1f55b3, the plan's Trial placement) and r34
-builds it again from that commit. The run was still going when this README was written, so
+failed, so the compact now places at 0.70 (commit f1f55b3, the plan's Trial placement). At 0.70
+its global route ended at -367.4 ps of setup on 500 input paths from `m_axi_rdata`, which run
+through hold buffers, and r34 stopped the compact there. The cause was not found, so the compact
+is open. The first stepping routed clean and closed its route repair, and r34 goes on to sign the
+two steppings off (`make steppings-signoff`). It was still going when this README was written, so
 release 1.2 (the compact derivative and the new RTL) is open. Run record r34 gives its progress.
 
 Release 1.1, from commit b184674 (RTL 55cac54), is the last signed-off release. Its release run,
@@ -57,9 +60,9 @@ Layout of the frozen RTL so far, release run r34 (not signed off, figures from t
 |---|---|---|
 | Die | 255.096 x 169.560 um, 43,254 um2 | 239.544 x 160.920 um, 38,547 um2 (fixed) |
 | Clock repair, setup and hold at the flow's margins | +9.9 ps; -2.7 ps (a scan path, mended at global route) | +12.4 ps; +6.4 ps |
-| Global route | -5.9 ps (one path); +13.6 ps; no overflow | |
-| Detailed route | 613,919 um, no violation | |
-| Route repair | +6.9 ps; +8.7 ps | |
+| Global route | -5.9 ps (one path); +13.6 ps; no overflow | -367.4 ps (500 `m_axi_rdata` paths); no overflow; stopped |
+| Detailed route | 613,919 um, no violation | not run |
+| Route repair | +6.9 ps; +8.7 ps | not run |
 
 First stepping (`signoff/cygnus_ser.toml`), on release 1.1's RTL. The other
 outcome of its clock repair, r24's, differs by at most 8 ps in any figure (closure notes).
@@ -145,6 +148,9 @@ Each is given in full in the closure notes, Known weaknesses.
 
 - No layout of the frozen RTL cab746f is signed off yet, and the layout figures above are those of
   release 1.1's RTL (release run r34 was still running).
+- The compact derivative does not close on the frozen RTL: at a density of 0.66 its placement ran
+  to twice the wire length, and at 0.70 its global route left 500 `m_axi_rdata` input paths at up
+  to -367.4 ps after the stage's last reroute (run record r34).
 - The frame stack's refills are never late with the walker as it is, so the bench never reaches
   the stack's own SRAM reads for a pop or close, a cancelled refill or a shared read. Those ran
   only in a scratch unit test, which is not kept.
