@@ -322,7 +322,9 @@ checks or by reasoning, and are not fixed.
   stage's final legalization and incremental reroute left 500 paths from ``m_axi_rdata`` ports at
   up to -367.4 ps (TNS -40,855 ps). Each runs from its port buffer through two to five hold buffers,
   which the stream banks need because their clock comes about 53 ps after the port's reference at
-  FF, into the line banks, whose clock comes about 56 ps before it at SS (run record r34).
+  FF, into the line banks, whose clock comes about 56 ps before it at SS. Between the clock repair and
+  the global route, the chain's hold buffers drifted 10 to 20 um west along the crowded rows under
+  the north edge through the stage's legalizations, so each chain zigzags (run record r34).
 - The compact's timing-driven global placement diverges in its last pass and reverts to an
   iteration at 0.18 to 0.21 overflow in every setting tried that keeps its repair, and detailed
   placement legalizes from there (design review, case 34).

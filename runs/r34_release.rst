@@ -181,9 +181,29 @@ one hold buffer) into the line and stream banks:
 
 The stream banks' clock comes about 53 ps after the port's reference at FF
 and the line banks' about 56 ps before it at SS, so the hold buffers that
-the stream banks need on the shared net delay the line banks' data. Why the
-final reroute lengthened these nets by so much, when the first stepping's
-did not, was not found. The compact's build was stopped before its detailed
+the stream banks need on the shared net delay the line banks' data. The
+same path read +171.4 ps at the clock repair. Between the two databases the
+hold buffers of the chain drifted west along the top rows by 10 to 20 um
+each, away from their port buffer at x = 45.5 um, while the port buffer and
+the loads stayed put, so the chain zigzags (x = 45.5, 12.3, 12.8, 22.8,
+46.7, 17.3, 35.1, 49.1 um):
+
+::
+
+   cell                          clock repair (x, y um)   global route (x, y um)
+   port_buffer_m_axi_rdata_131_  45.90 159.84             45.47 159.84
+   hold44385                     32.78 160.11             12.26 159.30
+   hold43806                     32.89 159.30             12.80 159.30
+   hold44386                     33.32 159.03             22.79 158.76
+   hold44387                     32.29 155.52             17.28 157.68
+   hold43807                     35.05 154.71             35.05 154.71
+
+The rows under the north edge, where the ``m_axi_rdata`` pins, their port
+buffers and the hold buffers of hundreds of inputs meet, are crowded, and
+each of the stage's three legalizations moves the new buffers up to about
+17 um. The first stepping, at a density of 0.60 on a wider die, has room
+there. Where to give the port's hold buffers room, or how to place them
+beside their loads, is left to the next build of the compact. The compact's build was stopped before its detailed
 route, so that the second stepping's rounds and the steppings' sign-off
 could have the heavy lock, and the compact stays open.
 
