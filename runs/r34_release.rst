@@ -166,6 +166,26 @@ The first stepping then routed clean and its route repair closed:
    detailed route: Total wire length = 613919 um, 0 violations   (r32 601,531 um)
    route repair:   worst slack max 6.9, min 8.7                  (r32 +9.1/+8.4; r28 +10.0/+10.1)
 
+Two findings on the first stepping point to misses at its sign-off, which
+had not run when recorded. The route repair left two data pins over the
+100 ps limit (its own report, ``route_repair_slew.rpt``), and the root net of
+frame slot 1's gated clock reads 80 to 89 ps at a clock buffer input, above
+the 60 ps clock transition limit:
+
+::
+
+   hold28366/A                                       100.00  112.19  -12.19 (VIOLATED)
+   job_data[33]                                      100.00  110.23  -10.23 (VIOLATED)
+   clkbuf_4_0__f_frames.frame_slot[1].gate.gated_clk/A   75.00   89.12  (global route)
+   clkbuf_4_0__f_frames.frame_slot[1].gate.gated_clk/A   75.00   80.36  (second stepping, round 1)
+
+The tree builder gave that gate's output one ``BUFx24`` root at (21.28,
+68.85) um driving sixteen ``BUFx12f`` spread from y = 47.25 to 89.91 um, so
+the farthest, 21.6 um below the root, sees the slow edge. The second
+stepping keeps the tree frozen and leaves it as it is. Round 1 of the second
+stepping routed clean on its first attempt (613,760 um) and left setup
++9.8 ps, hold +3.3 ps and 15 pins over 75 ps for round 2.
+
 The compact's global route failed. Its last repairs ended at setup +5.3 ps
 and hold +9.0 ps, but after the stage's final legalization and incremental
 reroute the report read setup -367.4 ps, with a TNS of -40,855 ps, on 501

@@ -62,7 +62,7 @@ Layout of the frozen RTL so far, release run r34 (not signed off, figures from t
 | Clock repair, setup and hold at the flow's margins | +9.9 ps; -2.7 ps (a scan path, mended at global route) | +12.4 ps; +6.4 ps |
 | Global route | -5.9 ps (one path); +13.6 ps; no overflow | -367.4 ps (500 `m_axi_rdata` paths); no overflow; stopped |
 | Detailed route | 613,919 um, no violation | not run |
-| Route repair | +6.9 ps; +8.7 ps | not run |
+| Route repair | +6.9 ps; +8.7 ps; two data pins at 110.2 and 112.2 ps, and a clock buffer input of frame slot 1's gated tree at 80 to 89 ps (limits 100 and 60 ps) | not run |
 
 First stepping (`signoff/cygnus_ser.toml`), on release 1.1's RTL. The other
 outcome of its clock repair, r24's, differs by at most 8 ps in any figure (closure notes).
@@ -148,6 +148,9 @@ Each is given in full in the closure notes, Known weaknesses.
 
 - No layout of the frozen RTL cab746f is signed off yet, and the layout figures above are those of
   release 1.1's RTL (release run r34 was still running).
+- The first stepping of the frozen RTL left its route repair with two data pins over 100 ps and a
+  clock buffer input of frame slot 1's gated tree at 80 to 89 ps against the 60 ps clock limit,
+  which its sign-off is expected to fail (run record r34).
 - The compact derivative does not close on the frozen RTL: at a density of 0.66 its placement ran
   to twice the wire length, and at 0.70 its global route left 500 `m_axi_rdata` input paths at up
   to -367.4 ps after the stage's last reroute (run record r34).
