@@ -315,6 +315,10 @@ Known weaknesses
 These were found by probes, by the testbench's authors, by the reviewers, by the project's own
 checks or by reasoning, and are not fixed.
 
+- The first stepping of the frozen RTL leaves its route repair with two data pins over the 100 ps
+  limit (110.2 and 112.2 ps) and a clock buffer input of frame slot 1's gated tree at 80 to 89 ps
+  against the 60 ps clock limit, where the tree builder's root drives sixteen buffers over 43 um
+  (run record r34). Neither is repaired by a later stage, and the second stepping keeps the tree.
 - The compact derivative signed off with thin margins on release 1.1's RTL: hold +3.8 ps at FF and
   data transition 74.9 ps against 75 ps (run r30). On the frozen RTL it does not close yet. Its
   timing-driven placement at 0.66 ran to 0.099 overflow at twice the wire length, and its clock
