@@ -30,8 +30,9 @@ density of 0.66 the new netlist's placement ran to twice the wire length and its
 failed, so the compact now places at 0.70 (commit f1f55b3, the plan's Trial placement). At 0.70
 its global route ended at -367.4 ps of setup on 500 input paths from `m_axi_rdata`, whose hold
 buffers the stage's legalizations had pushed 10 to 20 um along the crowded rows under the north
-edge, and r34 stopped the compact there. The compact is open. The first stepping routed clean and closed its route repair, and r34 goes on to sign the
-two steppings off (`make steppings-signoff`). It was still going when this README was written, so
+edge, and r34 stopped the compact there. The compact is open. The first stepping routed clean and its route repair met setup and hold, but it left two data
+pins and one clock buffer input over their transition limits (known weaknesses), and r34 goes on
+to sign the two steppings off (`make steppings-signoff`). It was still going when this README was written, so
 release 1.2 (the compact derivative and the new RTL) is open. Run record r34 gives its progress.
 
 Release 1.1, from commit b184674 (RTL 55cac54), is the last signed-off release. Its release run,
