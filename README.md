@@ -22,18 +22,19 @@ slots from its SRAMs, presence reloads no longer hold up the fields behind them,
 buffer replaces its least recently used line. On the frozen RTL every bench run passes, coverage
 and mutants pass, and the lowest scalar figure is 990 (run r34, in the working copy).
 
-No layout of the frozen RTL is signed off yet. Release run r34 builds the three levels from a
-clean clone beside the locked limits, with an empty build folder, and signs them off with `make
-signoff SIGNOFF_ARGS="--release --record"`, since the new RTL moves the recorded figures. The new netlist widens the first stepping's die to 255.096 x
-169.560 um (43,254 um2, within the specification's 42,000 to 43,400). At the compact's placement
-density of 0.66 the new netlist's placement ran to twice the wire length and its clock repair
-failed, so the compact now places at 0.70 (commit f1f55b3, the plan's Trial placement). At 0.70
-its global route ended at -367.4 ps of setup on 500 input paths from `m_axi_rdata`, whose hold
-buffers the stage's legalizations had pushed 10 to 20 um along the crowded rows under the north
-edge, and r34 stopped the compact there. The compact is open. The first stepping routed clean and its route repair met setup and hold, but it left two data
-pins and one clock buffer input over their transition limits (known weaknesses), and r34 goes on
-to sign the two steppings off (`make steppings-signoff`). It was still going when this README was written, so
-release 1.2 (the compact derivative and the new RTL) is open. Run record r34 gives its progress.
+No layout of the frozen RTL is signed off yet. Release run r34 builds the three levels from a clean
+clone beside the locked limits, with an empty build folder, and signs them off with `make signoff
+SIGNOFF_ARGS="--release --record"`, since the new RTL moves the recorded figures. The new netlist
+widens the first stepping's die to 255.096 x 169.560 um (43,254 um2, within the specification's
+42,000 to 43,400). At the compact's placement density of 0.66 the new netlist's placement ran to
+twice the wire length and its clock repair failed, so the compact now places at 0.70 (commit
+f1f55b3, the plan's Trial placement). At 0.70 its global route ended at -367.4 ps of setup on 500
+input paths from `m_axi_rdata`, whose hold buffers the stage's legalizations had pushed 10 to 20 um
+along the crowded rows under the north edge, and r34 stopped the compact there. The compact is open.
+The first stepping routed clean and its route repair met setup and hold, but it left two data pins
+and one clock buffer input over their transition limits (known weaknesses), and r34 goes on to sign
+the two steppings off (`make steppings-signoff`). It was still going when this README was written,
+so release 1.2 (the compact derivative and the new RTL) is open. Run record r34 gives its progress.
 
 Release 1.1, from commit b184674 (RTL 55cac54), is the last signed-off release. Its release run,
 r28, gave SIGNOFF PASS under `--release` (`signoff`, the machine's sign-off command) on
