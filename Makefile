@@ -37,13 +37,10 @@ CLOCK_REPAIR := $(BUILD)/6_cts.odb
 GLOBAL_ROUTE := $(BUILD)/7_grt.odb
 DETAIL_ROUTE := $(BUILD)/8_drt.odb
 ROUTE_REPAIR := $(BUILD)/8_repair.odb
-# The compact derivative has no ECO after it, so its flow splits long routed loads and buffers port
-# nets after the route repair, as the second stepping's rounds do (see COMPACT ROUNDS below).
-ifeq ($(LEVEL),$(COMPACT))
+# After the route repair, every level's flow splits long routed loads, its own clock tree's included,
+# and buffers port nets in three routed rounds, as the second stepping's rounds do (see ROUTED ROUNDS
+# below). The second stepping starts from the first stepping's last round.
 FINISH_INPUT := $(BUILD)/8_round_3.odb
-else
-FINISH_INPUT := $(ROUTE_REPAIR)
-endif
 FINAL := $(BUILD)/final/6_final.odb
 GDS := $(BUILD)/final/6_final.gds
 
@@ -197,11 +194,16 @@ endef
 $(GDS): $(BUILD)/stamps/gds
 	$(call stream_gds,$(BUILD))
 
-# COMPACT ROUNDS
+# ROUTED ROUNDS
 # The second stepping's buffering and sizing on the routed database (eco/eco_route.tcl), in three
-# rounds on the compact's own repaired route, each with the level's constraints and a fresh
+# rounds on the level's own repaired route, each with the level's constraints and a fresh
 # extraction of the round before. A round with nothing left writes its input through unchanged.
-# The first round reads the extraction of the route repair's input, whose wires it keeps.
+# The first round reads the extraction of the route repair's input, whose wires it keeps. The tree
+# is still the level's own here (ROUND_OWN_TREE), so a clock load over the limit is split like a
+# data load: in run r34 the first stepping's route repair left the south half of frame slot 1's
+# gated tree at 72 to 78 ps against the 60 ps clock limit, where the tree builder's root drives
+# sixteen tree buffers over 43 um, and the port net of job_data[33] at 110.2 ps (its hold buffer
+# 15 um up the crowded west edge).
 ROUND_FILES := eco/eco_route.tcl flow/scripts/route_layers.tcl flow/scripts/port_nets.tcl eco/eco_access.tcl eco/pin_access.tcl eco/detail_route.tcl flow/scripts/clock_network.tcl flow/scripts/view_extract.tcl
 
 $(BUILD)/stamps/round_1: FORCE | $(ROUTE_REPAIR)
@@ -215,7 +217,7 @@ $(BUILD)/stamps/round_3: FORCE | $(BUILD)/8_round_2.odb
 
 $(BUILD)/8_round_1.odb: $(BUILD)/stamps/round_1
 	ECO_ROUTE_INPUT=$(ROUTE_REPAIR) ECO_ROUTE_SPEF=$(BUILD)/reports/route_repair.spef ECO_ROUTE_SDC=$(firstword $(SDC)) \
-	  ECO_ROUTE_OUTPUT=$@ ECO_ROUTE_REPORTS=$(BUILD)/reports/round_1 \
+	  ROUND_OWN_TREE=1 ECO_ROUTE_OUTPUT=$@ ECO_ROUTE_REPORTS=$(BUILD)/reports/round_1 \
 	  $(HEAVY) $(OPENROAD) -log $(BUILD)/logs/8_round_1.log eco/eco_route.tcl
 
 $(BUILD)/8_round_2.odb $(BUILD)/8_round_3.odb: $(BUILD)/8_round_%.odb: $(BUILD)/stamps/round_%
@@ -223,7 +225,7 @@ $(BUILD)/8_round_2.odb $(BUILD)/8_round_3.odb: $(BUILD)/8_round_%.odb: $(BUILD)/
 	VIEW_ODB=$$before.odb VIEW_SPEF=$$before.spef \
 	  $(OPENROAD) -log $(BUILD)/logs/8_extract_round_$*.log flow/scripts/view_extract.tcl && \
 	ECO_ROUTE_INPUT=$$before.odb ECO_ROUTE_SPEF=$$before.spef ECO_ROUTE_SDC=$(firstword $(SDC)) \
-	  ECO_ROUTE_OUTPUT=$@ ECO_ROUTE_REPORTS=$(BUILD)/reports/round_$* \
+	  ROUND_OWN_TREE=1 ECO_ROUTE_OUTPUT=$@ ECO_ROUTE_REPORTS=$(BUILD)/reports/round_$* \
 	  $(HEAVY) $(OPENROAD) -log $(BUILD)/logs/8_round_$*.log eco/eco_route.tcl
 
 # The compact's layout targets: make compact builds it to GDS, make compact-STAGE runs a stage.

@@ -1,5 +1,6 @@
 # SECOND STEPPING
-# A timing ECO on the base's routed database. The base's repair stage swaps Vt first, then
+# A timing ECO on the base's routed database, the first stepping's last routed round
+# ($(FINISH_INPUT)). The base's repair stage swaps Vt first, then
 # eco/eco_route.tcl buffers and sizes and routes the nets it changed, in three rounds: each later
 # round reads a fresh extraction of the round before, and writes it through unchanged when nothing
 # is left.
@@ -17,8 +18,8 @@ ECO_GDS := $(ECO_BUILD)/final/6_final.gds
 
 eco: $(ECO_GDS)
 
-$(ECO_BUILD)/stamps/eco: FORCE | $(ROUTE_REPAIR)
-	$(call stamp,$(ROUTE_REPAIR) $(LOAD) $(SDC) $(ECO_SDC) eco/eco.tcl flow/scripts/view_extract.tcl flow/scripts/route_repair.tcl flow/scripts/sram_clock.tcl flow/scripts/clock_network.tcl)
+$(ECO_BUILD)/stamps/eco: FORCE | $(FINISH_INPUT)
+	$(call stamp,$(FINISH_INPUT) $(LOAD) $(SDC) $(ECO_SDC) eco/eco.tcl flow/scripts/view_extract.tcl flow/scripts/route_repair.tcl flow/scripts/sram_clock.tcl flow/scripts/clock_network.tcl)
 
 $(ECO_BUILD)/stamps/eco_route: FORCE | $(ECO_VT)
 	$(call stamp,$(ECO_VT) $(ECO_SPEF) $(LOAD) $(SDC) $(ECO_SDC) eco/eco_route.tcl flow/scripts/route_layers.tcl flow/scripts/port_nets.tcl eco/eco_access.tcl eco/pin_access.tcl eco/detail_route.tcl flow/scripts/clock_network.tcl)
@@ -37,9 +38,9 @@ $(ECO_BUILD)/stamps/gds: FORCE | $(ECO_FINAL)
 
 $(ECO_VT): $(ECO_BUILD)/stamps/eco
 	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
-	VIEW_ODB=$(ROUTE_REPAIR) VIEW_SPEF=$(ECO_SPEF) \
+	VIEW_ODB=$(FINISH_INPUT) VIEW_SPEF=$(ECO_SPEF) \
 	  $(OPENROAD) -log $(ECO_BUILD)/logs/8_extract.log flow/scripts/view_extract.tcl
-	ECO_BASE=$(BUILD) FLOW_BUILD=$(ECO_BUILD) \
+	ECO_BASE_ODB=$(FINISH_INPUT) FLOW_BUILD=$(ECO_BUILD) \
 	  $(OPENROAD) -log $(ECO_BUILD)/logs/8_eco.log eco/eco.tcl
 
 # Buffers and sizes what the Vt swaps left, and routes the changed nets. The router's pin access

@@ -9,6 +9,12 @@ set route_output $build/8_repair.odb
 set route_sdc eco/cygnus_ser_eco_func.sdc
 set route_spef $build/reports/route_repair.spef
 set route_reports $build/reports
+# A level's own routed rounds (ROUND_OWN_TREE=1, the Makefile's ROUTED ROUNDS) work on a tree that
+# is still the level's, and split a clock load over the limit like a data load. The second
+# stepping's rounds keep the level's setting, which freezes the first stepping's tree.
+if {[info exists ::env(ROUND_OWN_TREE)] && $::env(ROUND_OWN_TREE)} {
+  set level_split_clock_loads 1
+}
 foreach {name variable} {ECO_ROUTE_INPUT route_input ECO_ROUTE_OUTPUT route_output ECO_ROUTE_SDC route_sdc ECO_ROUTE_SPEF route_spef ECO_ROUTE_REPORTS route_reports} {
   if {[info exists ::env($name)]} {
     set $variable $::env($name)
