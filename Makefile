@@ -92,10 +92,10 @@ $(BUILD)/stamps/clock_tree: FORCE | $(DETAIL_PLACE)
 	$(call stamp,$(DETAIL_PLACE) $(LOAD) $(SDC_FILES) flow/scripts/clock_tree.tcl)
 
 $(BUILD)/stamps/clock_repair: FORCE | $(CLOCK_TREE)
-	$(call stamp,$(CLOCK_TREE) $(LOAD) $(SDC_FILES) flow/scripts/clock_repair.tcl flow/scripts/sram_taps.tcl flow/scripts/sram_clock.tcl flow/scripts/port_nets.tcl)
+	$(call stamp,$(CLOCK_TREE) $(LOAD) $(SDC_FILES) flow/scripts/clock_repair.tcl flow/scripts/sram_taps.tcl flow/scripts/sram_clock.tcl flow/scripts/port_nets.tcl flow/scripts/clock_network.tcl)
 
 $(BUILD)/stamps/global_route: FORCE | $(CLOCK_REPAIR)
-	$(call stamp,$(CLOCK_REPAIR) $(LOAD) $(SDC_FILES) flow/scripts/global_route.tcl flow/scripts/route_layers.tcl flow/scripts/port_nets.tcl)
+	$(call stamp,$(CLOCK_REPAIR) $(LOAD) $(SDC_FILES) flow/scripts/global_route.tcl flow/scripts/route_layers.tcl flow/scripts/port_nets.tcl flow/scripts/clock_network.tcl)
 
 $(BUILD)/stamps/detail_route: FORCE | $(GLOBAL_ROUTE)
 	$(call stamp,$(GLOBAL_ROUTE) $(LOAD) flow/scripts/detail_route.tcl)

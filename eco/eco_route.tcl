@@ -44,13 +44,21 @@ set_dont_use $dont_use
 unset_case_analysis [get_ports {scan_en test_mode}]
 
 # WHAT IS LEFT
+# Clock pins are measured apart (see flow/scripts/clock_network.tcl). Where the tree is frozen they
+# are only reported.
+source flow/scripts/clock_network.tcl
 set slew_pins [sta::max_slew_violation_count]
 set hold_slack [expr {[sta::worst_slack_cmd min] * 1e12}]
 set setup_slack [expr {[sta::worst_slack_cmd max] * 1e12}]
-puts [format "eco route: %d pins over the transition limit, worst hold %.1f ps, worst setup %.1f ps" $slew_pins $hold_slack $setup_slack]
+set clock_pins [report_clock_pins_over $clock_slew_aim $route_reports/eco_route_clock_slew_before.rpt]
+puts [format "eco route: %d pins over the transition limit, %d clock pins over %.1f ps, worst hold %.1f ps, worst setup %.1f ps" \
+  $slew_pins $clock_pins $clock_slew_aim $hold_slack $setup_slack]
 report_check_types -max_slew -violators -no_line_splits > $route_reports/eco_route_slew_before.rpt
+if {!$level_split_clock_loads} {
+  set clock_pins 0
+}
 
-if {$slew_pins == 0 && $hold_slack >= 0.0} {
+if {$slew_pins == 0 && $clock_pins == 0 && $hold_slack >= 0.0} {
   puts "eco route: nothing left to repair, database written unchanged"
   write_db $route_output
   exit 0
@@ -59,7 +67,6 @@ if {$slew_pins == 0 && $hold_slack >= 0.0} {
 # CLOCK NETWORK KEPT
 # A dont_touch clock gate would stop repair_design on its enable net (RSZ-3006), so gates are held
 # by dont_use and by the placement lock below.
-source flow/scripts/clock_network.tcl
 lassign [hold_clock_network] clock_nets clock_cells
 puts "eco route: [dict size $clock_nets] clock nets and [dict size $clock_cells] clock buffers kept"
 
@@ -119,7 +126,7 @@ proc pin_location {pin} {
   return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 
-set over [over_limit_pins]
+set over [concat [over_limit_pins] [lmap entry [clock_pins_over $clock_slew_aim] {lindex $entry 0}]]
 set split_loads 0
 foreach pin $over {
   set sta_pin [get_pins -quiet [string map {[ {\[} ] {\]}} $pin]]

@@ -22,8 +22,10 @@ set level_pin_reach 50
 set level_start_utilization 52.0
 
 # CLOCK TREE
-# Further options of the clock tree builder.
-set level_tree_args {}
+# Branch points with a buffer wherever a branch is longer than 20 um. With the builder's default the
+# root of each frame slot's gated tree drove sixteen tree buffers over 43 um, and routed, frame slot
+# 1's read 80.4 ps at SS against the 60 ps clock limit (run r34).
+set level_tree_args {-branching_point_buffers_distance 20}
 # A clock port's trunk longer than this (um) gets a repeater halfway; empty for none.
 set level_trunk_length {}
 
@@ -37,5 +39,6 @@ set level_slew_margin 30
 set level_hold_margin 14
 # Repair may buffer the nets from the input ports to their port buffers.
 set level_keep_port_nets 0
-# The routed rounds leave the clock tree as it is.
+# The second stepping's routed rounds leave this level's clock tree as it is. Its own rounds split
+# a clock load over the limit (ROUND_OWN_TREE in eco/eco_route.tcl).
 set level_split_clock_loads 0

@@ -54,6 +54,8 @@ report_checks -path_delay min -group_path_count 5 -digits 1 >> $report
 report_wns -digits 1 >> $report
 report_tns -digits 1 >> $report
 report_check_types -max_slew -max_capacitance -violators >> $report
+source flow/scripts/clock_network.tcl
+puts "clock repair: [report_clock_pins_over $clock_slew_aim $build/reports/6_cts_clock_slew.rpt] clock pins over $clock_slew_aim ps (placement estimate)"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1

@@ -71,6 +71,8 @@ report_check_types -max_slew -max_capacitance -violators >> $report
 # Pins over the second stepping's 75 ps, for the margin above.
 set_max_transition 75 [current_design]
 report_check_types -max_slew -violators > $build/reports/7_grt_slew75.rpt
+source flow/scripts/clock_network.tcl
+puts "global route: [report_clock_pins_over $clock_slew_aim $build/reports/7_grt_clock_slew.rpt] clock pins over $clock_slew_aim ps"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1

@@ -208,6 +208,7 @@ puts "route repair: $hold_swaps Vt swaps for hold"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -violators > $repair_reports/route_repair_electrical.rpt
+puts "route repair: [report_clock_pins_over $clock_slew_aim $repair_reports/route_repair_clock_slew.rpt] clock pins over $clock_slew_aim ps"
 
 # Vt swaps keep every footprint, so the routed wires stay as they are.
 unset_dont_touch [dict values $clock_nets]
