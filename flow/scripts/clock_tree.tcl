@@ -67,6 +67,38 @@ foreach inst [$block getInsts] {
 }
 puts "clock tree: $widened branch drivers widened to BUFx24"
 
+# LONG TREE WIRES
+# A tree buffer farther than 60 um from its driver gets a repeater halfway. On the netlist of RTL
+# cab746f the fetch unit's extract clock drove four of its twelve leaf drivers 75 to 85 um away,
+# 86 to 90 ps at their inputs by the placement estimate.
+set dbu [$block getDbUnitsPerMicron]
+set repeaters 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set output [$inst findITerm Y]
+  set net [$output getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  lassign [$output getAvgXY] found x0 y0
+  foreach iterm [$net getITerms] {
+    set load [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match {BUF*} [[$load getMaster] getName]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x1 y1
+    if {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu) > 60.0} {
+      set location [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]]
+      insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net [$net getName] -load_pins [list [$load getName]/A] \
+        -location $location -buffer_name tree_repeater -net_name tree_repeater_net
+      incr repeaters
+    }
+  }
+}
+puts "clock tree: $repeaters repeaters on tree wires over 60 um"
+
 # CLOCK TRUNKS
 # A level may ask for a repeater halfway along each clock port's trunk to a tree root farther than
 # its trunk length: on the compact's placement the core_clk port buffer drove its root 87 um away,
