@@ -404,9 +404,29 @@ the tree stage on the r15 placement.
   transition limit that sign-off applies there and far over the second
   stepping's 75 ps. That transition is set by the driver, not the wire.
 
+- A buffer goes at every branch point whose branch is longer than 20 um
+  (``-branching_point_buffers_distance 20``), as in the compact. On the
+  netlist of RTL cab746f the builder's default left the root of each frame
+  slot's gated tree driving its sixteen leaf drivers over 43 um, and routed,
+  frame slot 1's read 80.4 ps at SS (run r34).
+- A tree buffer farther than 60 um from its driver gets a BUFx12f halfway.
+  With the branch points alone, the fetch unit's extract clock still drove
+  four of its twelve leaf drivers 75 to 85 um away. On r35's placement the
+  tree stage's estimate then read 90.0 ps at the worst clock pin and 13 pins
+  over 50 ps, and with the ten repeaters 52.0 ps and 6 pins. Run r34's
+  tree, which had neither, read 81.3 ps and 127 pins after its clock repair.
+
 Larger clusters (16 and 20 sinks) took few picoseconds off and broke the
 60 ps transition at the leaves, and a larger root buffer or balanced levels
 gained nothing.
+
+OpenSTA applies the SDC's clock path transition limit to no pin (with the
+limit set to 20 ps it still reported none on r34's routed database), so no
+repair sees a clock pin over 60 ps. The flow therefore measures every input
+pin of the clock network itself, against 57 ps to leave 3 ps for the
+difference between its extraction and sign-off's. Clock repair, global
+route and route repair report those pins, and the routed rounds after the
+route repair (Repair margins) split each one like a data load.
 
 The routed mean stays near 390 ps (run r19), because the tree is balanced
 to its deepest gated branches and every stage costs 25 to 55 ps at SS. The
@@ -864,8 +884,19 @@ hold uncertainty, against the base's 100 ps and 5 ps.
 Design repair runs twice, before and after timing repair, because timing
 repair adds and resizes buffers and legalization can move a new buffer far
 from its wire. Setup and hold are repaired again after the second design
-repair. The repair stage on the routed database then needs Vt swaps only,
-which move no pin and no wire.
+repair. The repair stage on the routed database then swaps Vt, which moves
+no pin and no wire.
+
+Three routed rounds follow on the first stepping's own route
+(``eco/eco_route.tcl``), as in the compact and the second stepping. Each
+round reads a fresh extraction of the one before, splits a load that is
+over its limit behind a driver that is not (a clock load included, since
+the tree is still the level's own), buffers a port net next to its port,
+and routes only the nets that it changed. A round with nothing left writes
+its input through unchanged. On r34's route, Vt swaps alone left the port
+net of ``job_data[33]`` at 110.2 ps, because its hold buffer stood 15 um up
+the crowded west edge. The second stepping starts from the last round and
+keeps its tree.
 
 The compact derivative
 ----------------------
@@ -1145,24 +1176,24 @@ Clock root and trunk
 
 ``core_clk`` and ``cfg_clk`` enter in the pin gap, now 14 um further west,
 and each drives one ``BUFx4f`` at its pin. The tree is built as in the first
-stepping, with the SRAMs hung on taps afterwards, and two changes that run
-r29 showed to be needed:
+stepping, with the SRAMs hung on taps afterwards. Run r29 showed two needs,
+on release 1.1's RTL:
 
 - With the registers closer together, the tree builder gave the fetch
   unit's gated tree one level fewer than in the first stepping, and its root
   drove sixteen branch buffers over 75 x 38 um of M5 wire (193 ps at their
-  inputs at a global route of the tree, 165 ps routed). A buffer at every
-  branch point whose branch is longer than 20 um
-  (``-branching_point_buffers_distance 20``) restores the level.
+  inputs at a global route of the tree, 165 ps routed). The branch-point
+  buffers beyond 20 um, which the compact took first and the first stepping
+  now takes too, restore the level.
 - The ``core_clk`` port buffer drove the tree's root 87 um away, and the
   root's input read 95 ps. A BUFx12f halfway along a clock port's trunk
   longer than 40 um brings it under the limit.
 
 With both, a global route of the tree database gives 86.2 ps at the worst
 tree buffer input, 3 inputs over 75 ps and 48.1 ps at the registers, against
-81.8 ps, 18 and 50.4 ps on the first stepping's tree. A clock load left over
-the limit after the route is split by the routed rounds like a data load
-(Repair aims). The trunk from the south pin to the sinks' centre is no
+81.8 ps, 18 and 50.4 ps on the first stepping's tree of that release. A
+clock load left over the limit after the route is split by the routed
+rounds like a data load (Repair margins). The trunk from the south pin to the sinks' centre is no
 longer than before, and the mean insertion at SS came out at 329 ps in
 r29, against 393 ps in the first stepping.
 
@@ -1189,10 +1220,6 @@ repairs with the margins that the first stepping kept for its ECO:
      - 30 ps uncertainty
      - 5 ps margin over the uncertainty
 
-After detailed routing, the route repair swaps Vt on the routed database as
-in the first stepping, and three rounds of the second stepping's buffering
-and sizing follow on the compact's own route (``eco/eco_route.tcl``). Each
-round reads a fresh extraction of the one before, splits a load that is
-over the limit behind a driver that is not, buffers a port net next to its
-port, and routes only the nets that it changed. A round with nothing left
-writes its input through unchanged.
+After detailed routing, the route repair swaps Vt and the three routed
+rounds follow on the compact's own route, as in the first stepping
+(Repair margins).
