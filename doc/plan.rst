@@ -1026,6 +1026,20 @@ and the routed rounds (Repair aims, below) buffer a port net that is still
 over the limit next to its port. The floorplan check holds every input pin
 within 40 um of a standard-cell row.
 
+The read channel's 319 pins stand from 10.0 to 66.8 um, over the fetch
+unit's line and stream banks, which the read data enters. The stream banks'
+clock comes about 53 ps after the port's reference at FF, so each
+``m_axi_rdata`` port carries about five hold buffers after its port buffer.
+In run r34 the rows under those pins were 86 to 100% full after clock
+repair. Global route's legalizations then moved 475 of the 1,307 hold
+buffers on the read data's nets more than 10 um along those rows, and the
+router took 413 nets more than 30 um round the full band (198 um of route
+for a 19 um port net). The compact therefore keeps 16 rows (4.32 um) under
+the read pins out of global placement with a soft blockage, as over the
+macro channels. The band holds 245 um2 of rows. The read ports' port
+buffers (37 um2) and the hold buffers of r34's clock repair (95 um2) fill
+about half of it, so legalization finds room for them beside their pins.
+
 Placement density
 ~~~~~~~~~~~~~~~~~
 

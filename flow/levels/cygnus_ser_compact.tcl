@@ -20,6 +20,10 @@ if {[info exists ::env(FLOW_FRAMES)]} {
   set level_frames $::env(FLOW_FRAMES)
 }
 set level_pin_reach 40
+# Rows under the read channel's pins kept out of global placement (um). In run r34 those rows were
+# 86 to 100% full after clock repair, and global route pushed the read data's hold buffers 10 to
+# 20 um along them and routed the chains round the full band.
+set level_read_band 4.32
 set level_start_utilization 58.0
 
 # CLOCK TREE

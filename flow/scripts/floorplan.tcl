@@ -267,4 +267,13 @@ set_io_pin_constraint -pin_names $west_ports -region left:[expr {$west_bottom + 
 set_io_pin_constraint -pin_names $south_ports -region bottom:[expr {$gap_start + 4.0}]-[expr {$gap_end - 4.0}]
 place_pins -hor_layers M4 -ver_layers M5
 
+# ROOM UNDER THE READ PINS
+# A level can keep a band of rows under the read channel's pins out of global placement
+# (level_read_band, um deep). Legalization and repair still fill it, so the port buffers and the
+# hold buffers of the read data stay beside their pins.
+if {[info exists level_read_band] && $level_read_band > 0} {
+  set band_top [expr {$inset + $height}]
+  create_blockage -region "$north_start [expr {$band_top - $level_read_band}] $north_split $band_top" -soft
+}
+
 write_db $build/2_floorplan.odb
