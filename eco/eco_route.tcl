@@ -116,7 +116,9 @@ puts "eco route: [llength $port_buffers] port nets buffered next to their ports"
 # A load can be over the limit while its driver's own transition is well within it: the wire's
 # resistance makes the difference, and repair_design, whose model of the wire is set_wire_rc, sees
 # no reason to split it (r19: wire29756/A at 81.4 ps behind a 46.8 ps BUFx6f output over 54 um).
-# Such a load gets a buffer of its own halfway along the wire.
+# Such a load gets a buffer of its own halfway along the wire. So does a load whose driver is over
+# the limit too, because repair_design judges that wire by its Steiner tree as well: in run r35 a
+# register's QN drove the next register's scan input at 108.7 ps through two rounds unchanged.
 proc pin_location {pin} {
   set block [ord::get_db_block]
   regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name
@@ -135,7 +137,7 @@ foreach pin $over {
   }
   set net [get_nets -of_objects $sta_pin]
   set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-  if {[llength $driver] != 1 || [lsearch -exact $over [get_full_name $driver]] >= 0} {
+  if {[llength $driver] != 1} {
     continue
   }
   set buffer BUFx4f_ASAP7_75t_L
@@ -292,6 +294,14 @@ set clock_changes [llength [lmap name [dict keys $changed_nets] {expr {[dict exi
 puts "eco route: $added cells added, $resized resized, $moved moved, [dict size $changed_nets] nets to route"
 if {$clock_changes && !$level_split_clock_loads} {
   error "eco route: repair changed $clock_changes clock nets"
+}
+
+# With nothing changed the input goes through as it is, since a route of no nets still costs the
+# router's whole pin access (about 20 minutes in run r35).
+if {![dict size $changed_nets]} {
+  puts "eco route: repair changed nothing, database written unchanged"
+  file copy -force $route_input $route_output
+  exit 0
 }
 
 set destroyed 0
