@@ -120,11 +120,8 @@ puts "eco route: [llength $port_buffers] port nets buffered next to their ports"
 # the limit too, because repair_design judges that wire by its Steiner tree as well: in run r35 a
 # register's QN drove the next register's scan input at 108.7 ps through two rounds unchanged.
 proc pin_location {pin} {
-  set block [ord::get_db_block]
-  regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name
-  set iterm [[$block findInst [string map {\\ {}} $inst_name]] findITerm $term_name]
-  lassign [$iterm getAvgXY] found x y
-  set dbu [$block getDbUnitsPerMicron]
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 
@@ -154,8 +151,8 @@ foreach pin $over {
     set buffer BUFx12f_ASAP7_75t_SL
     set name eco_clock_split
   }
-  lassign [pin_location [get_full_name $driver]] x0 y0
-  lassign [pin_location $pin] x1 y1
+  lassign [pin_location $driver] x0 y0
+  lassign [pin_location $sta_pin] x1 y1
   set location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
   insert_buffer -buffer_cell $buffer -net [get_full_name $net] -load_pins [list $sta_pin] \
     -location $location -buffer_name $name -net_name ${name}_net
