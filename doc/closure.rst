@@ -185,10 +185,10 @@ the design meets. Two to six lines are accepted, and the scalar figure holds at 
 Second stepping
 ---------------
 
-The second stepping is a timing ECO on the first stepping's routed database (``eco/``). Its
-constraints (``eco/cygnus_ser_eco_*.sdc``) differ from the base's only in 10 ps of hold uncertainty
-and a 75 ps transition limit. It swaps Vt on a copy of the base's repaired, routed database with
-the SRAM clock trim off, so that the clock tree stays as placed. Where misses are left, it buffers
+The second stepping is a timing ECO on the first stepping's routed database (``eco/``), the
+database of the first stepping's last routed round. Its constraints (``eco/cygnus_ser_eco_*.sdc``)
+differ from the base's only in 10 ps of hold uncertainty and a 75 ps transition limit. It swaps Vt
+on a copy of that database with the SRAM clock trim off, so that the clock tree stays as placed. Where misses are left, it buffers
 and sizes with the clock network held, places only new and resized cells, removes the wires of the
 changed nets and routes them again incrementally (``eco/eco_route.tcl``), then fills and streams the
 GDS. Its sign-off configuration holds a ``[frozen]`` table against the base's final database. The
@@ -200,8 +200,8 @@ swaps from 1,463 (r18) to 33, and hold with 10 ps of uncertainty to +5.1 ps. The
 then runs in three rounds, each on a fresh extraction of the round before, since a reroute moves
 the coupling of the nets beside it: in run r25 they added 28, 10 and 2 cells for 31, 11 and 2 pins
 over 75 ps, and each incremental route ended with no marker. Within a round, changed and new nets
-are estimated from placement under the extraction. A load that stays over the limit behind a
-driver within it gets a buffer halfway along its wire (run record r20), and a net of a port
+are estimated from placement under the extraction. A load that stays over the limit gets a buffer halfway along its wire (run records r20
+and r35), and a net of a port
 that stays over it gets a buffer next to its port, because ``repair_design`` judges a port's wire
 by its Steiner tree and cannot size a port (run record r25). Each round's detailed route
 takes about 40 minutes and 30 to 32 GB, so only the first stepping's small checks run beside it
@@ -218,6 +218,12 @@ with their nets' wires removed, up to three attempts (``make eco-route-test`` sh
 block). In runs r24 and r25 the first round stopped so on the scan enable pin of
 ``fetch.stream_bank[2].data[86]``. In r25 the second attempt routed clean, where r24's retry in the
 failed session had kept the aborted pass's wires and left 163 markers.
+
+The same rounds now follow the route repair of every level, on the level's own tree, where they
+also split clock loads over 57 ps (the plan, Repair margins). In run r35 each of the first
+stepping's rounds stopped once on DRT-1231 at ``fetch.queue_kind[2][0]$_DFFE_PP_/SE``, also in a
+round that changed no net, and routed clean on its second attempt. A round that changes no net now
+writes its input through without a route.
 
 Project checks
 --------------
@@ -283,8 +289,9 @@ for two defects found after release 1.1:
   register read under a queued job could return the walker's word (the ``resets`` run now shows it on
   the old RTL). The change was reviewed as the design review describes.
 
-Bench, coverage and mutants ran again on the frozen RTL in the working copy (run r34), and
-equivalence and the layouts run in release run r34. The floorplan stage sizes the core from the
+Bench, coverage and mutants ran again on the frozen RTL in the working copy (run r34). Its
+layouts were built in release run r34 and again in runs r35 (first stepping) and r36 (compact)
+with the mended flow, and equivalence runs with their sign-off. The floorplan stage sizes the core from the
 netlist, so the first stepping's core and die grew by 1.728 um in width.
 
 .. list-table::
@@ -315,20 +322,31 @@ Known weaknesses
 These were found by probes, by the testbench's authors, by the reviewers, by the project's own
 checks or by reasoning, and are not fixed.
 
-- The first stepping of the frozen RTL leaves its route repair with two data pins over the 100 ps
-  limit (110.2 and 112.2 ps) and a clock buffer input of frame slot 1's gated tree at 80 to 89 ps
-  against the 60 ps clock limit, where the tree builder's root drives sixteen buffers over 43 um
-  (run record r34). Neither is repaired by a later stage, and the second stepping keeps the tree.
+- OpenSTA applies the SDC's clock transition limit to no pin, so no repair of the flow sees a
+  clock pin over 60 ps (run record r35). The flow measures the clock network's input pins itself
+  against 57 ps on its own parasitics, which leaves 3 ps for sign-off's extraction; that allowance
+  is a judgement, not a measured difference. Run r34's first stepping reached its route repair with
+  15 clock pins over 60 ps (80.4 ps at worst) before the measure existed.
 - The compact derivative signed off with thin margins on release 1.1's RTL: hold +3.8 ps at FF and
-  data transition 74.9 ps against 75 ps (run r30). On the frozen RTL it does not close yet. Its
-  timing-driven placement at 0.66 ran to 0.099 overflow at twice the wire length, and its clock
-  repair failed to legalize. At 0.70 its global route's repairs ended at setup +5.3 ps, but the
-  stage's final legalization and incremental reroute left 500 paths from ``m_axi_rdata`` ports at
-  up to -367.4 ps (TNS -40,855 ps). Each runs from its port buffer through two to five hold buffers,
-  which the stream banks need because their clock comes about 53 ps after the port's reference at
-  FF, into the line banks, whose clock comes about 56 ps before it at SS. Between the clock repair and
-  the global route, the chain's hold buffers drifted 10 to 20 um west along the crowded rows under
-  the north edge through the stage's legalizations, so each chain zigzags (run record r34).
+  data transition 74.9 ps against 75 ps (run r30). On the frozen RTL it is built only through
+  global route. Its timing-driven placement at 0.66 ran to 0.099 overflow at twice the wire length,
+  and its clock repair failed to legalize. At 0.70 its global route's repairs ended at setup
+  +5.3 ps, but the stage's final legalization and incremental reroute left 500 paths from
+  ``m_axi_rdata`` ports at up to -367.4 ps (TNS -40,855 ps). Each runs from its port buffer through
+  two to five hold buffers, which the stream banks need because their clock comes about 53 ps after
+  the port's reference at FF, into the line and stream banks. The rows under the read pins were 86
+  to 100% full after clock repair, the stage's legalizations moved 475 of the 1,307 hold buffers on
+  those nets more than 10 um along them, and the router took 413 nets more than 30 um round the full
+  band (measured on run r34's databases). The compact now keeps 16 rows under the read pins out of global placement
+  (the plan, Pins). A trial of it in the working copy, from the floorplan through global route,
+  ended that stage at setup +1.2 ps and hold +8.3 ps with no overflow. No hold buffer of the read
+  data moved more than 6 um through global route, and the worst path from ``m_axi_rdata`` read
+  +153.1 ps on a fresh route of the database. A repeat by ``make`` gave equal databases through the
+  clock tree, but its clock repair gave another database, and its global route ended at setup
+  -1.9 ps on one walker path (``walker.read_bank[0]`` to ``walker.d_bad``) and hold +7.7 ps, with
+  eleven data pins at up to 76.4 ps. In both, eleven clock buffer inputs of the ungated registers'
+  tree read 76 to 88 ps, which the routed rounds must split (run r30 split one such load). The
+  detailed route, the rounds and the sign-off of that floorplan have not run.
 - The compact's timing-driven global placement diverges in its last pass and reverts to an
   iteration at 0.18 to 0.21 overflow in every setting tried that keeps its repair, and detailed
   placement legalizes from there (design review, case 34).
@@ -339,9 +357,10 @@ checks or by reasoning, and are not fixed.
 - The floorplan check's input reach is the distance from a pin to the nearest row, and the rows
   reach within 0.54 um of every edge, so it passes at any limit above 1 um. The 40 um reach of the
   compact's port nets is shown by ``make port-buffers`` on the final database instead.
-- The compact's routed rounds may split a clock load over the limit (run r30 split one), which
-  moves that leaf's arrival after the tree was balanced. The round's hold and setup repair and the
-  sign-off judge the result, but the port register skew and the SRAM leads are not balanced again.
+- A level's own routed rounds split a clock load over the limit (the compact's run r30 split one,
+  the first stepping's run r35 five in its first round), which moves that branch's arrival after
+  the tree was balanced. The round's hold and setup repair and the sign-off judge the result, but
+  the port register skew and the SRAM leads are not balanced again.
 - Since the flow became level-aware, the first stepping was rebuilt through global route only (its
   DEF and route guides equal r28's) and the second stepping not at all.
 

@@ -228,12 +228,14 @@ route, so that the second stepping's rounds and the steppings' sign-off
 could have the heavy lock, and the compact stays open.
 
 The RTL moves the recorded figures (the cell count by 2.3%), so the sign-off
-runs with ``--release --record``, and its ``runs/signoff.csv`` and the first
-stepping's regenerated ``signoff/cygnus_ser.sources.toml`` (new die) are to
-be committed after it. The steppings are signed off with ``make
-steppings-signoff`` once the second stepping's build ends; ``make signoff``
-as a whole waits for the compact.
+runs with ``--release --record``.
 
-Not yet run when recorded: the second stepping's rounds after the first,
-fill and GDS, the steppings' sign-offs and checks, and everything of the
-compact after its global route.
+The second stepping's rounds 2 and 3 also routed clean on their first
+attempts (round 2: setup +9.7 ps, hold +3.8 ps, 7 pins over 75 ps, among
+them the clock buffer inputs of frame slot 1's gated tree, which the second
+stepping keeps). ``make steppings-signoff SIGNOFF_ARGS="--release --record"``
+started at 15:05 and was cut off in the first stepping's fill, so no level of
+r34 was signed off. A probe on the first stepping's route repair database
+then found that the flow never judges clock pins against their limit (run
+record r35), and run r35 rebuilt the first stepping from its floorplan with a
+mended tree and routed rounds, so r34's layouts are superseded.

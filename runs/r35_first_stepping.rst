@@ -1,0 +1,112 @@
+Run r35: the first stepping's clock tree and routed rounds
+==========================================================
+
+Run r35 builds the first stepping of the frozen RTL cab746f again with the
+flow of commits 5d6f359 and 80c24a7 (the rounds later with ecc6551 and
+91026da), in the clone of release run r34 with its build folder. Synthesis
+was kept, and every later stage was rebuilt because the level's settings
+changed. It then goes on to the first stepping's sign-off and to the second
+stepping (``make gds``, ``make level-signoff SIGNOFF_ARGS="--release
+--record"``, then ``make level-checks eco-signoff``).
+
+Cause
+-----
+
+Run r34's first stepping left its route repair with a clock buffer input of
+frame slot 1's gated tree at 80.4 ps at SS, against the 60 ps clock limit,
+and no stage of the flow had reported it. OpenSTA applies the SDC's
+``set_max_transition -clock_path`` to no pin: on r34's routed database,
+``report_check_types -max_slew`` named only the two data pins over 100 ps,
+and with the clock limit set to 20 ps it still named no clock pin. Measured
+pin by pin (``sta::is_clock`` and the pin's ``slew_max``) with the route
+repair's extraction, 15 clock pins were over 60 ps:
+
+::
+
+   clkbuf_4_0__f_frames.frame_slot[1].gate.gated_clk/A    80.4   (and 7 more of that net, 66.1 to 79.8)
+   clkbuf_leaf_23_fetch.extract_clk/A                     69.4   (leaves 24 and 25: 65.7, 67.6)
+   clkbuf_3_0_0_walker.gate.gated_clk/A                   61.7   (3 more of that net, 60.1 to 60.9)
+
+The tree builder gave each frame slot's gate one ``BUFx24`` root driving
+sixteen leaf drivers spread over 43 um, and the fetch unit's extract clock
+one ``BUFx24`` driving twelve leaf drivers, four of them 75 to 85 um away.
+The route repair's other misses were the port net of ``job_data[33]`` at
+110.2 ps and its hold buffer's input at 112.2 ps, 15 um up the crowded west
+edge, which Vt swaps cannot mend.
+
+Fix
+---
+
+- The first stepping's tree takes the compact's branch-point buffers beyond
+  20 um, and every tree buffer farther than 60 um from its driver gets a
+  ``BUFx12f`` halfway (ten on this placement).
+- Clock repair, global route and route repair report every clock pin over
+  57 ps, 3 ps under the limit for the difference between the flow's
+  extraction and sign-off's.
+- The three routed rounds of the compact (``eco/eco_route.tcl``) now follow
+  every level's route repair. A level's own rounds split a clock load over
+  57 ps like a data load, and buffer a port net over its limit next to its
+  port. The second stepping starts from the first stepping's last round and
+  keeps its tree frozen.
+
+Trials on r34's placement (the same database as r35's, byte for byte), by
+the placement estimate with the M5 wire model:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Worst clock pin
+     - Clock pins over 50 ps
+   * - r34, after clock repair
+     - 81.3 ps
+     - 127
+   * - branch-point buffers, tree stage
+     - 90.0 ps (extract clock leaf)
+     - 13
+   * - with the repeaters, tree stage
+     - 52.0 ps
+     - 6
+
+Build
+-----
+
+The floorplan to detailed placement databases equal r34's byte for byte, and
+the tree stage's database equals the trial's.
+
+::
+
+   clock repair:    worst slack max 7.3, min 5.1 (r34 9.9, -2.7); 2 clock pins over 57 ps by the placement estimate
+   global route:    worst slack max 0.5, min 13.2 (r34 -5.9, 13.6), no overflow; 6 clock pins over 57 ps
+   detailed route:  Total wire length = 620301 um, 0 violations (r34 613,919 um)
+   route repair:    worst slack max 12.9, min 7.1 (r34 6.9, 8.7), 16 Vt swaps; 18 data pins over 100 ps, 5 clock pins over 57 ps (65.4 ps at worst)
+
+The data pins over 100 ps after the route repair lie on the nets of the job
+ports along the west edge and of two descriptor registers (133.8 ps at worst,
+``hold28721/A`` on ``job_data[126]``). The five clock pins are the SRAM tap of
+``walker.header_bank`` (65.4 ps, 102 um from its driver) and four leaf drivers.
+
+Round 1 buffered three port nets next to their ports, split one data load
+and five clock loads halfway along their wires, and routed 15 nets. Its first
+attempt stopped on DRT-1231 (``fetch.queue_kind[2][0]$_DFFE_PP_/SE``), and the
+second routed clean. Its extraction left no clock pin over 57 ps and three
+data pins over 100 ps (109.5 ps at worst) for round 2.
+
+Round 2 found three data pins over 100 ps on the nets of
+``job.descriptor[114]$_DFF_P_/QN``, whose loads are ``hold28561/A`` (109.5 ps)
+and the scan input of ``job.descriptor[125]`` (108.7 ps). The driver itself
+was over the limit, so the round's split, which then took only loads behind
+a driver within the limit, passed them by, and ``repair_design`` judges that
+wire by its Steiner tree. The round changed no net and still spent
+45 minutes on a route of none (its pin access, a stop on DRT-1231 at the same
+pin as round 1, and the retry). Round 3 was stopped in its extraction.
+
+The rounds now split a load over its limit whatever its driver's transition,
+and a round that changes no net writes its input through without a route
+(commit ecc6551). Their first run stopped at once: the split located pins by
+odb instance name, which odb keeps escaped for bracketed names, so
+``job.descriptor[114]$_DFF_P_`` was not found (commit 91026da locates them
+through the STA pin). The rounds then ran again from round 1 at 19:55.
+
+Not yet run when recorded: the rounds after that restart, fill and GDS, the
+first stepping's sign-off and project checks, and the second stepping.

@@ -1,0 +1,95 @@
+Run r36: the compact with room under its read pins
+==================================================
+
+Run r36 builds the compact derivative of the frozen RTL cab746f with the flow
+of commit 583fc7e, in a clone of its own whose build folder shares the
+steppings' heavy lock, by ``make compact`` and then ``make compact-signoff
+SIGNOFF_ARGS="--release --record"``.
+
+Cause
+-----
+
+Release run r34's compact ended its global route at -367.4 ps of setup on
+500 paths from the ``m_axi_rdata`` ports (run record r34). Measured on r34's
+databases, the rows under the read pins (x = 20 to 70 um, the top 5.4 um)
+were 86 to 100% full after clock repair, while the 256 read data nets
+carried 1,307 hold buffers, about five a port. Global route's legalizations
+moved 475 of them more than 10 um along those rows (28.5 um at most), and the
+router then took 413 nets more than 30 um round the full band, 352 of them
+in the bank area (198 um of guide for the 19 um net ``port_net_m_axi_rdata_214_``).
+Those detours gave the 29 fF on the port buffer and the 21.8 fF on one hold
+buffer of the worst path. With placement parasitics the same database read
+only -15 ps, and a fresh full route of it -259.5 ps.
+
+The hold delay sits on the shared branch because repair inserts it at the
+port buffer's output. The line banks need a little hold delay too (their
+clock arrives at 256.1 ps at FF against the port's reference of 224.5 ps),
+and the stream banks about 45 ps.
+
+Two other directions were tried on r34's global route database and dropped:
+moving the line banks ahead of hold buffers that they do not need (-262.3 ps
+after a fresh route), and a repair after the stage's last legalization
+(-157.0 ps and -25.1 ps before legalizing, after which legalization moved
+cells 48,700 um in all).
+
+Fix and trials
+--------------
+
+The compact keeps a band 4.32 um deep (16 rows) under the read channel's
+pins (x = 10.0 to 66.8 um) out of global placement, by a soft blockage at
+the floorplan (the plan, Pins). The first stepping sets no band, and its
+floorplan database is equal byte for byte with and without the change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - End of global route
+     - r34
+     - Trial by stage scripts
+     - Trial by ``make``
+   * - Clock repair, setup and hold
+     - +12.4 ps, +6.4 ps
+     - +9.8 ps, +2.0 ps
+     - +9.8 ps, +2.0 ps
+   * - Setup; TNS
+     - -367.4 ps; -40,855 ps
+     - +1.2 ps; 0
+     - -1.9 ps; -1.9 ps
+   * - Hold
+     - +7.1 ps
+     - +8.3 ps
+     - +7.7 ps
+   * - Pins over 75 ps
+     - 948
+     - 11
+     - 22
+   * - Worst ``m_axi_rdata`` path, fresh route
+     - -217.5 ps
+     - +153.1 ps
+     - +153.5 ps
+   * - Standard cells (hold buffers)
+     - 98,695 (5,834)
+     - 97,757 (5,761)
+     - 97,800 (5,762)
+
+Both trials ran with 4 threads and had no overflow. The trial by ``make``
+gave the same databases through the tree stage, and its clock repair gave
+another database (the known variation, run record r32). Its miss is one
+walker path (``walker.read_bank[0]`` to ``walker.d_bad``) behind a string of
+wire buffers. In both trials eleven clock leaf driver inputs of the ungated
+registers' tree read 76.0 to 87.6 ps, behind ``clkbuf_2_2_1`` at (47, 59) um,
+which drives a leaf 82 um away.
+
+Build
+-----
+
+Run r36 took the trial by ``make``'s floorplan to detailed placement
+databases, whose stamps equal the flow's, and rebuilt the compact from its
+tree stage with the flow of commit 583fc7e (long tree wires get repeaters):
+
+::
+
+   clock repair:   worst slack max 11.2, min 4.6; 11 clock pins over 57 ps by the placement estimate
+
+Not yet run when recorded: the global route (running), the detailed route,
+the routed rounds, fill and GDS, the sign-off and the project checks.

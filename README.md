@@ -22,26 +22,38 @@ slots from its SRAMs, presence reloads no longer hold up the fields behind them,
 buffer replaces its least recently used line. On the frozen RTL every bench run passes, coverage
 and mutants pass, and the lowest scalar figure is 990 (run r34, in the working copy).
 
-No layout of the frozen RTL is signed off yet. Release run r34 builds the three levels from a clean
-clone beside the locked limits, with an empty build folder, and signs them off with `make signoff
-SIGNOFF_ARGS="--release --record"`, since the new RTL moves the recorded figures. The new netlist
-widens the first stepping's die to 255.096 x 169.560 um (43,254 um2, within the specification's
-42,000 to 43,400). At the compact's placement density of 0.66 the new netlist's placement ran to
-twice the wire length and its clock repair failed, so the compact now places at 0.70 (commit
-f1f55b3, the plan's Trial placement). At 0.70 its global route ended at -367.4 ps of setup on 500
-input paths from `m_axi_rdata`, whose hold buffers the stage's legalizations had pushed 10 to 20 um
-along the crowded rows under the north edge, and r34 stopped the compact there. The compact is open.
-The first stepping routed clean and its route repair met setup and hold, but it left two data pins
-and one clock buffer input over their transition limits (known weaknesses), and r34 goes on to sign
-the two steppings off (`make steppings-signoff`). It was still going when this README was written,
-so release 1.2 (the compact derivative and the new RTL) is open. Run record r34 gives its progress.
+No layout of the frozen RTL is signed off yet, so release 1.2 (the compact derivative and the new
+RTL) is open. Release run r34 built the three levels from a clean clone beside the locked limits,
+with an empty build folder (run record r34). The new netlist widens the first stepping's die to
+255.096 x 169.560 um (43,254 um2, within the specification's 42,000 to 43,400). Its first stepping
+routed clean, but its route repair left two data pins over 100 ps and 15 clock pins over the 60 ps
+clock limit, which no stage had reported, because OpenSTA applies the SDC's clock transition limit
+to no pin. Its compact's global route ended at -367.4 ps of setup on 500 `m_axi_rdata` paths, whose
+hold buffers the stage's legalizations had pushed along the full rows under the read pins. Neither
+was signed off, and r34's sign-off of the steppings was cut off.
+
+The flow now measures every clock pin itself at clock repair, global route and route repair. The
+first stepping's tree takes branch-point buffers beyond 20 um, as the compact's does, and a
+repeater on any tree wire over 60 um. Three routed rounds follow every level's route repair: each
+splits a load over its limit, a clock load included, and buffers a port net next to its port, and
+the second stepping starts from the first stepping's last round (commits 8d571e0 to 91026da). The
+compact keeps 16 rows under its read pins out of global placement (583fc7e, the plan's Pins).
+
+Run r35 rebuilt the first stepping with this flow: global route at setup +0.5 ps and hold +13.2 ps
+with no overflow, detailed route clean (620,301 um), and route repair at +12.9 ps and +7.1 ps with
+18 data pins over 100 ps and 5 clock pins over 57 ps left for the rounds. Its first routed round
+left no clock pin over 57 ps. Its second round found three data pins over 100 ps that the rounds
+did not yet split, so the rounds were mended and run again from the first; they were still running
+at this commit, and the first stepping's sign-off, the second stepping and its sign-off follow
+them. Run r36 builds the compact from its clock tree with the read-pin band, and was in its global
+route at this commit. The run records r35 and r36 give the progress.
 
 Release 1.1, from commit b184674 (RTL 55cac54), is the last signed-off release. Its release run,
 r28, gave SIGNOFF PASS under `--release` (`signoff`, the machine's sign-off command) on
 `cygnus_ser` (29 checks pass, 5 not applicable) and `cygnus_ser_eco` (30 pass, 4 not applicable),
 and the compact derivative, `cygnus_ser_compact`, gave SIGNOFF PASS in run r30. The layout figures
-below are from those runs, on the netlist of RTL 55cac54, and are taken again from r34 when it
-ends. Every figure on an SRAM path, the power and the IR drop are estimates, because the kit's
+below are from those runs, on the netlist of RTL 55cac54, and are taken again when the new layouts
+are signed off. Every figure on an SRAM path, the power and the IR drop are estimates, because the kit's
 SRAMs have one typical model (known weaknesses). `signoff/pending` is empty.
 
 ## Targets and figures
@@ -56,15 +68,16 @@ Function of the frozen RTL (cab746f), run r34 (`signoff run --only lock,design,b
 | Scalar fields (lowest of three layouts), string and packed bytes per kcycle | 950; 30,400; 30,400 | 990; 30,853; 31,348 |
 | Synthesized cells | at most 100,000 | 66,496 and 16 macros |
 
-Layout of the frozen RTL so far, release run r34 (not signed off, figures from the flow's own reports):
+Layout of the frozen RTL so far (not signed off; setup and hold at the flow's margins, from the flow's own reports):
 
-| Stage | First stepping | Compact derivative |
-|---|---|---|
-| Die | 255.096 x 169.560 um, 43,254 um2 | 239.544 x 160.920 um, 38,547 um2 (fixed) |
-| Clock repair, setup and hold at the flow's margins | +9.9 ps; -2.7 ps (a scan path, mended at global route) | +12.4 ps; +6.4 ps |
-| Global route | -5.9 ps (one path); +13.6 ps; no overflow | -367.4 ps (500 `m_axi_rdata` paths); no overflow; stopped |
-| Detailed route | 613,919 um, no violation | not run |
-| Route repair | +6.9 ps; +8.7 ps; two data pins at 110.2 and 112.2 ps, and a clock buffer input of frame slot 1's gated tree at 80 to 89 ps (limits 100 and 60 ps) | not run |
+| Stage | First stepping, r34 | First stepping, r35 | Compact, r34 | Compact, r36 |
+|---|---|---|---|---|
+| Die | 255.096 x 169.560 um | same | 239.544 x 160.920 um (fixed) | same |
+| Clock repair | +9.9 ps; -2.7 ps | +7.3 ps; +5.1 ps | +12.4 ps; +6.4 ps | +11.2 ps; +4.6 ps |
+| Global route | -5.9 ps; +13.6 ps; no overflow | +0.5 ps; +13.2 ps; no overflow | -367.4 ps (500 `m_axi_rdata` paths); stopped | running |
+| Detailed route | 613,919 um, no violation | 620,301 um, no violation | not run | |
+| Route repair | +6.9 ps; +8.7 ps; 2 data pins over 100 ps, 15 clock pins over 60 ps | +12.9 ps; +7.1 ps; 18 data pins over 100 ps, 5 clock pins over 57 ps | | |
+| Routed rounds | none in that flow | running | | |
 
 First stepping (`signoff/cygnus_ser.toml`), on release 1.1's RTL. The other
 outcome of its clock repair, r24's, differs by at most 8 ps in any figure (closure notes).
@@ -130,8 +143,8 @@ ECO's route retry test.
 
 | Target | What it does |
 |---|---|
-| `make gds` | The first stepping: synthesis, floorplan, placement, clock tree, route, routed repair, fill, GDS (stages `synth` to `final` also run alone) |
-| `make eco` | The second stepping from the first's routed database |
+| `make gds` | The first stepping: synthesis, floorplan, placement, clock tree, route, routed repair, three routed rounds, fill, GDS (stages `synth` to `final` also run alone) |
+| `make eco` | The second stepping from the first stepping's last routed round |
 | `make compact`, `make compact-STAGE` | The compact derivative to GDS, or one of its stages |
 | `make signoff` | The three levels built and signed off with `signoff`, with every project check (`SIGNOFF_ARGS=--release` for a release) |
 | `make views` | Hand-off views of the three levels in `build/views/` |
@@ -148,14 +161,20 @@ every run).
 
 Each is given in full in the closure notes, Known weaknesses.
 
-- No layout of the frozen RTL cab746f is signed off yet, and the layout figures above are those of
-  release 1.1's RTL (release run r34 was still running).
-- The first stepping of the frozen RTL left its route repair with two data pins over 100 ps and a
-  clock buffer input of frame slot 1's gated tree at 80 to 89 ps against the 60 ps clock limit,
-  which its sign-off is expected to fail (run record r34).
-- The compact derivative does not close on the frozen RTL: at a density of 0.66 its placement ran
-  to twice the wire length, and at 0.70 its global route left 500 `m_axi_rdata` input paths at up
-  to -367.4 ps after the stage's last reroute (run record r34).
+- No layout of the frozen RTL cab746f is signed off yet, and the signed-off layout figures above
+  are those of release 1.1's RTL (runs r35 and r36 were still running).
+- OpenSTA applies the SDC's clock transition limit to no pin, so the flow measures clock pins
+  itself, against 57 ps on its own extraction; the 3 ps left for sign-off's extraction is a
+  judgement (run record r35).
+- A level's own routed rounds split clock loads over 57 ps after the tree was balanced, and the
+  port register skew and the SRAM leads are not balanced again (the first stepping's first round
+  split five in run r35).
+- Each routed round's incremental route stopped once on DRT-1231 at the same pin
+  (`fetch.queue_kind[2][0]$_DFFE_PP_/SE`) in run r35, and its retry costs about 25 minutes.
+- The compact derivative of the frozen RTL is built only through global route. With the rows
+  under its read pins kept free, two trials ended that stage at setup +1.2 and -1.9 ps (one walker
+  path), and eleven clock buffer inputs of the ungated registers' tree read 76 to 88 ps there, for
+  the routed rounds to split (closure notes).
 - The frame stack's refills are never late with the walker as it is, so the bench never reaches
   the stack's own SRAM reads for a pop or close, a cancelled refill or a shared read. Those ran
   only in a scratch unit test, which is not kept.
