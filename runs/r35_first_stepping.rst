@@ -108,5 +108,23 @@ odb instance name, which odb keeps escaped for bracketed names, so
 ``job.descriptor[114]$_DFF_P_`` was not found (commit 91026da locates them
 through the STA pin). The rounds then ran again from round 1 at 19:55.
 
-Not yet run when recorded: the rounds after that restart, fill and GDS, the
-first stepping's sign-off and project checks, and the second stepping.
+The second run of the rounds:
+
+::
+
+   round 1: 9 pins over the transition limit, 5 clock pins over 57.0 ps, worst hold 7.1 ps, worst setup 12.9 ps
+            3 port nets buffered next to their ports, 8 loads buffered halfway along their wires (5 clock loads)
+            11 cells added, 18 nets to route; attempt 1 stopped on DRT-1231 (fetch.queue_kind[2][0]$_DFFE_PP_/SE),
+            attempt 2 routed clean, 620,199 um
+   round 2: 0 pins over the transition limit, 0 clock pins over 57.0 ps, worst hold 4.0 ps, worst setup 7.8 ps
+            nothing left to repair, database written unchanged
+   round 3: the same
+
+Fill and GDS followed. The first attempt at the sign-off stopped at once on
+two things: ``make sources`` found the committed power feed points of the
+narrower die (commit 5738b18 holds r35's), and ``signoff`` refuses
+``--release`` with ``--record`` ("write it in a run of your own"). The
+sign-off runs with ``--record`` first and then with ``--release``.
+
+Not yet run when recorded: the first stepping's sign-off and project checks,
+and the second stepping after its Vt stage.

@@ -41,12 +41,15 @@ compact keeps 16 rows under its read pins out of global placement (583fc7e, the 
 
 Run r35 rebuilt the first stepping with this flow: global route at setup +0.5 ps and hold +13.2 ps
 with no overflow, detailed route clean (620,301 um), and route repair at +12.9 ps and +7.1 ps with
-18 data pins over 100 ps and 5 clock pins over 57 ps left for the rounds. Its first routed round
-left no clock pin over 57 ps. Its second round found three data pins over 100 ps that the rounds
-did not yet split, so the rounds were mended and run again from the first; they were still running
-at this commit, and the first stepping's sign-off, the second stepping and its sign-off follow
-them. Run r36 builds the compact from its clock tree with the read-pin band, and was in its global
-route at this commit. The run records r35 and r36 give the progress.
+18 data pins over 100 ps and 5 clock pins over 57 ps left for the rounds. A first run of the rounds
+left three data pins behind an over-limit driver, so the rounds were mended and run again. Their
+first round then split eight loads (five of them clock loads) and buffered three port nets, and
+the next two found nothing over a limit (setup +7.8 ps, hold +4.0 ps at the flow's margins, no
+clock pin over 57 ps). Fill and GDS followed, and the first stepping's sign-off (`--record` in a
+run of its own, then `--release`) was running at this commit. The second stepping and its
+sign-off follow it. Run r36 builds the compact from its clock tree with the read-pin band. Its
+global route ended at setup -16.8 ps (one job-unit carry chain) and hold +8.8 ps with no overflow,
+and it waits for the heavy lock for its detailed route. The run records r35 and r36 give the progress.
 
 Release 1.1, from commit b184674 (RTL 55cac54), is the last signed-off release. Its release run,
 r28, gave SIGNOFF PASS under `--release` (`signoff`, the machine's sign-off command) on
@@ -74,10 +77,10 @@ Layout of the frozen RTL so far (not signed off; setup and hold at the flow's ma
 |---|---|---|---|---|
 | Die | 255.096 x 169.560 um | same | 239.544 x 160.920 um (fixed) | same |
 | Clock repair | +9.9 ps; -2.7 ps | +7.3 ps; +5.1 ps | +12.4 ps; +6.4 ps | +11.2 ps; +4.6 ps |
-| Global route | -5.9 ps; +13.6 ps; no overflow | +0.5 ps; +13.2 ps; no overflow | -367.4 ps (500 `m_axi_rdata` paths); stopped | running |
+| Global route | -5.9 ps; +13.6 ps; no overflow | +0.5 ps; +13.2 ps; no overflow | -367.4 ps (500 `m_axi_rdata` paths); stopped | -16.8 ps (one carry chain); +8.8 ps; no overflow |
 | Detailed route | 613,919 um, no violation | 620,301 um, no violation | not run | |
 | Route repair | +6.9 ps; +8.7 ps; 2 data pins over 100 ps, 15 clock pins over 60 ps | +12.9 ps; +7.1 ps; 18 data pins over 100 ps, 5 clock pins over 57 ps | | |
-| Routed rounds | none in that flow | running | | |
+| Routed rounds | none in that flow | round 1: 8 loads split, 3 port nets buffered; rounds 2 and 3 found nothing; +7.8 ps; +4.0 ps | | |
 
 First stepping (`signoff/cygnus_ser.toml`), on release 1.1's RTL. The other
 outcome of its clock repair, r24's, differs by at most 8 ps in any figure (closure notes).
