@@ -323,10 +323,12 @@ These were found by probes, by the testbench's authors, by the reviewers, by the
 checks or by reasoning, and are not fixed.
 
 - OpenSTA applies the SDC's clock transition limit to no pin, so no repair of the flow sees a
-  clock pin over 60 ps (run record r35). The flow measures the clock network's input pins itself
-  against 57 ps on its own parasitics, which leaves 3 ps for sign-off's extraction; that allowance
-  is a judgement, not a measured difference. Run r34's first stepping reached its route repair with
-  15 clock pins over 60 ps (80.4 ps at worst) before the measure existed.
+  clock pin over 60 ps (run record r35). The flow measures the clock network's input pins itself,
+  at SS against 57 ps on its own extraction. Sign-off judges the clock transition at TT, where
+  run r35's first stepping read 41.0 ps at worst, so the flow's aim is the stricter of the two; how
+  far apart the two extractions lie was not measured. Run r34's first stepping reached its route
+  repair with 15 clock pins over 60 ps at SS (80.4 ps at worst) before the measure existed, and
+  was never signed off.
 - The compact derivative signed off with thin margins on release 1.1's RTL: hold +3.8 ps at FF and
   data transition 74.9 ps against 75 ps (run r30). On the frozen RTL it is built only through
   global route. Its timing-driven placement at 0.66 ran to 0.099 overflow at twice the wire length,

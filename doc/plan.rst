@@ -423,8 +423,9 @@ gained nothing.
 OpenSTA applies the SDC's clock path transition limit to no pin (with the
 limit set to 20 ps it still reported none on r34's routed database), so no
 repair sees a clock pin over 60 ps. The flow therefore measures every input
-pin of the clock network itself, against 57 ps to leave 3 ps for the
-difference between its extraction and sign-off's. Clock repair, global
+pin of the clock network itself, at SS against 57 ps, which leaves 3 ps for
+the difference between its extraction and sign-off's. Sign-off judges the
+clock transition at TT, which reads lower. Clock repair, global
 route and route repair report those pins, and the routed rounds after the
 route repair (Repair margins) split each one like a data load.
 

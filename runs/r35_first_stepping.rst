@@ -126,5 +126,49 @@ narrower die (commit 5738b18 holds r35's), and ``signoff`` refuses
 ``--release`` with ``--record`` ("write it in a run of your own"). The
 sign-off runs with ``--record`` first and then with ``--release``.
 
-Not yet run when recorded: the first stepping's sign-off and project checks,
-and the second stepping after its Vt stage.
+Sign-off
+--------
+
+``make level-signoff SIGNOFF_ARGS=--record`` (21:06 to 21:27), then
+``make level-signoff SIGNOFF_ARGS=--release`` (21:27 to 21:45):
+
+::
+
+   SIGNOFF PASS cygnus_ser: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS cygnus_ser: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   slack | setup/func/SS | 0.007822 ns (at least 0), frames.backend_depth[1]$_SDFF_PP0_/QN to shifter.close_length[23]$_DFFE_PP_/D
+   slack | hold/func/FF  | 0.004036 ns
+   electrical | slew/func/SS | 0 pins over; worst _101282_/B 0.09794 ns (at most 0.1)
+   clocks | slew/func/TT | 40.995 ps (at most 60), fetch.route_select[1]$_SDFFE_PP0P_/CLK; 0 of 12581 pins over
+   clocks | port_skew/func/SS/core_clk | 0.046598 ns (at most 0.05), core_reset_sync.stage3_n$_DFF_P_/CLK at 0.4417, mean 0.3951
+   ir | drop/VDD | 0.90514 % (at most 3); drop/VSS | 1.0989 % (at most 3)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (r28)
+     - r35
+   * - Setup at SS; hold at FF and SS
+     - +10.0; +10.1 and +35.2 ps
+     - +7.8; +4.0 and +30.4 ps
+   * - Data transition; clock transition
+     - 90.4 ps; 45.4 ps
+     - 97.9 ps; 41.0 ps (at TT)
+   * - Port register skew
+     - 39.8 ps
+     - 46.6 ps
+   * - Wire; placed cells
+     - 601,709 um; 82,405
+     - 620,200 um; 84,672
+   * - IR drop, VDD and VSS
+     - 1.60% and 1.82%
+     - 0.91% and 1.10%
+
+Sign-off judges the clock transition at TT, where the worst pin reads
+41.0 ps. The margins are thinner than release 1.1's in data transition, port
+register skew and hold at FF, and each holds.
+
+Not yet run when recorded: the first stepping's project checks (figures,
+idle power, scan shift, four-state), the checks across levels, and the
+second stepping after its Vt stage (its build was running).

@@ -1,25 +1,25 @@
 name,figure,value
-cygnus_ser,bench_cycles,120866
+cygnus_ser,bench_cycles,432295
 cygnus_ser,bench_idle_end_ns,2754
 cygnus_ser,bench_idle_start_ns,254
-cygnus_ser,bench_load_end_ns,120847
+cygnus_ser,bench_load_end_ns,120811
 cygnus_ser,bench_load_start_ns,117074
 cygnus_ser,bench_packed_bytes_per_kcycle,31348
-cygnus_ser,bench_scalar_fields_per_kcycle,955
+cygnus_ser,bench_scalar_fields_per_kcycle,990
 cygnus_ser,bench_string_bytes_per_kcycle,30853
-cygnus_ser,cell_area_um2,11442
-cygnus_ser,core_area_um2,42505.5
-cygnus_ser,die_area_um2,42961.1
+cygnus_ser,cell_area_um2,11710.1
+cygnus_ser,core_area_um2,42796.6
+cygnus_ser,die_area_um2,43254.1
 cygnus_ser,excepted_endpoints,488
 cygnus_ser,exceptions,21
-cygnus_ser,hold_slack_ns,0.010069
+cygnus_ser,hold_slack_ns,0.004036
 cygnus_ser,max_delays_ns,1
 cygnus_ser,period_ns,1
-cygnus_ser,power_mw,115.832
-cygnus_ser,setup_slack_ns,0.010004
-cygnus_ser,synth_cells,65001
-cygnus_ser,timed_endpoints,54022
-cygnus_ser,wire_length_um,601709
+cygnus_ser,power_mw,117.237
+cygnus_ser,setup_slack_ns,0.007822
+cygnus_ser,synth_cells,66480
+cygnus_ser,timed_endpoints,54154
+cygnus_ser,wire_length_um,620200
 cygnus_ser_compact,bench_cycles,120866
 cygnus_ser_compact,bench_idle_end_ns,2754
 cygnus_ser_compact,bench_idle_start_ns,254

@@ -22,15 +22,17 @@ slots from its SRAMs, presence reloads no longer hold up the fields behind them,
 buffer replaces its least recently used line. On the frozen RTL every bench run passes, coverage
 and mutants pass, and the lowest scalar figure is 990 (run r34, in the working copy).
 
-No layout of the frozen RTL is signed off yet, so release 1.2 (the compact derivative and the new
-RTL) is open. Release run r34 built the three levels from a clean clone beside the locked limits,
-with an empty build folder (run record r34). The new netlist widens the first stepping's die to
-255.096 x 169.560 um (43,254 um2, within the specification's 42,000 to 43,400). Its first stepping
-routed clean, but its route repair left two data pins over 100 ps and 15 clock pins over the 60 ps
-clock limit, which no stage had reported, because OpenSTA applies the SDC's clock transition limit
-to no pin. Its compact's global route ended at -367.4 ps of setup on 500 `m_axi_rdata` paths, whose
-hold buffers the stage's legalizations had pushed along the full rows under the read pins. Neither
-was signed off, and r34's sign-off of the steppings was cut off.
+The first stepping of the frozen RTL gave SIGNOFF PASS under `--release` in run r35 (29 checks
+pass, 5 not applicable), after its figures were recorded in a run of their own. The second
+stepping and the compact derivative of the frozen RTL are not signed off yet, so release 1.2 (the
+compact derivative and the new RTL) is open. Release run r34 built the three levels from a clean
+clone beside the locked limits, with an empty build folder (run record r34). The new netlist widens
+the first stepping's die to 255.096 x 169.560 um (43,254 um2, within the specification's 42,000 to
+43,400). Its first stepping routed clean, but its route repair left two data pins over 100 ps and
+15 clock pins over the 60 ps clock limit at SS, which no stage had reported, because OpenSTA applies
+the SDC's clock transition limit to no pin. Its compact's global route ended at -367.4 ps of setup
+on 500 `m_axi_rdata` paths, whose hold buffers the stage's legalizations had pushed along the full
+rows under the read pins. Neither was signed off, and r34's sign-off of the steppings was cut off.
 
 The flow now measures every clock pin itself at clock repair, global route and route repair. The
 first stepping's tree takes branch-point buffers beyond 20 um, as the compact's does, and a
@@ -45,11 +47,12 @@ with no overflow, detailed route clean (620,301 um), and route repair at +12.9 p
 left three data pins behind an over-limit driver, so the rounds were mended and run again. Their
 first round then split eight loads (five of them clock loads) and buffered three port nets, and
 the next two found nothing over a limit (setup +7.8 ps, hold +4.0 ps at the flow's margins, no
-clock pin over 57 ps). Fill and GDS followed, and the first stepping's sign-off (`--record` in a
-run of its own, then `--release`) was running at this commit. The second stepping and its
-sign-off follow it. Run r36 builds the compact from its clock tree with the read-pin band. Its
+clock pin over 57 ps). Fill and GDS followed, and `signoff` passed, first with `--record` and then with `--release`
+(setup +7.8 ps at SS, hold +4.0 ps at FF, data transition 97.9 ps, clock transition 41.0 ps at TT,
+port register skew 46.6 ps). Its project checks (`make level-checks`) and the second stepping's
+build were running at this commit, and the second stepping's sign-off follows them. Run r36 builds the compact from its clock tree with the read-pin band. Its
 global route ended at setup -16.8 ps (one job-unit carry chain) and hold +8.8 ps with no overflow,
-and it waits for the heavy lock for its detailed route. The run records r35 and r36 give the progress.
+and its detailed route was running at this commit. The run records r35 and r36 give the progress.
 
 Release 1.1, from commit b184674 (RTL 55cac54), is the last signed-off release. Its release run,
 r28, gave SIGNOFF PASS under `--release` (`signoff`, the machine's sign-off command) on
@@ -81,6 +84,27 @@ Layout of the frozen RTL so far (not signed off; setup and hold at the flow's ma
 | Detailed route | 613,919 um, no violation | 620,301 um, no violation | not run | |
 | Route repair | +6.9 ps; +8.7 ps; 2 data pins over 100 ps, 15 clock pins over 60 ps | +12.9 ps; +7.1 ps; 18 data pins over 100 ps, 5 clock pins over 57 ps | | |
 | Routed rounds | none in that flow | round 1: 8 loads split, 3 port nets buffered; rounds 2 and 3 found nothing; +7.8 ps; +4.0 ps | | |
+
+First stepping (`signoff/cygnus_ser.toml`) on the frozen RTL cab746f, run r35 (`signoff run
+--record`, then SIGNOFF PASS with `--release`; project checks not yet run):
+
+| Target | Limit | Run r35 |
+|---|---|---|
+| Bench: every run passes, RTL and both netlists | 11 runs | pass (bench 15 of 15 items, gate-level 22 of 22) |
+| Line and branch coverage | 90% | 99.6% and 98.4% |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 |
+| Scalar fields, string and packed bytes per kcycle | 950; 30,400; 30,400 | 990; 30,853; 31,348 |
+| Equivalence against synthesis and RTL | proved | pass with scan held off; against the RTL 8 of 40,631 points rest on 20,000 random cycles |
+| Crossings, structure, constraints, exceptions | listed | pass |
+| Cells | at most 100,000 | 66,480 synthesized and 16 macros; 84,672 placed |
+| Die area | 42,000 to 43,400 um2 | 43,254 um2 |
+| Setup at SS; hold at FF and SS | 0 ps | +7.8 ps; +4.0 and +30.4 ps |
+| Data transition at SS; clock transition at TT | 100 ps; 60 ps | 97.9 ps; 41.0 ps |
+| Port register skew at SS | 50 ps | 46.6 ps |
+| `core_clk` insertion at SS | reported | 395.1 ps |
+| Static IR drop, VDD and VSS | 3% | 0.91% and 1.10% |
+| Router violations, DRC, LVS | none | none (DRC: stock classes only, 89 of 442 windows) |
+| Power, workload at TT | reported | 117.2 mW |
 
 First stepping (`signoff/cygnus_ser.toml`), on release 1.1's RTL. The other
 outcome of its clock repair, r24's, differs by at most 8 ps in any figure (closure notes).
@@ -164,11 +188,15 @@ every run).
 
 Each is given in full in the closure notes, Known weaknesses.
 
-- No layout of the frozen RTL cab746f is signed off yet, and the signed-off layout figures above
-  are those of release 1.1's RTL (runs r35 and r36 were still running).
+- Of the frozen RTL cab746f only the first stepping is signed off (run r35). The second stepping's
+  and the compact's figures above are those of release 1.1's RTL, and the first stepping's project
+  checks (figures, idle power, scan shift, four-state, SRAM margins, clock budget, views and top
+  timing) have not run on r35.
+- The first stepping of the frozen RTL signs off with thin margins: data transition 97.9 ps
+  against 100, port register skew 46.6 ps against 50, and hold +4.0 ps at FF (run r35).
 - OpenSTA applies the SDC's clock transition limit to no pin, so the flow measures clock pins
-  itself, against 57 ps on its own extraction; the 3 ps left for sign-off's extraction is a
-  judgement (run record r35).
+  itself, at SS against 57 ps on its own extraction. Sign-off judges them at TT (41.0 ps at worst
+  in run r35); the difference between the two extractions was not measured (run record r35).
 - A level's own routed rounds split clock loads over 57 ps after the tree was balanced, and the
   port register skew and the SRAM leads are not balanced again (the first stepping's first round
   split five in run r35).
