@@ -165,6 +165,12 @@ Sign-off
      - 1.60% and 1.82%
      - 0.91% and 1.10%
 
+.. figure:: r35_final.png
+
+   The final database, fill left out, drawn by ``flow/scripts/dump_boxes.tcl``
+   and ``flow/scripts/layout_picture.py`` (the ``picture`` target's scripts,
+   run on ``final/6_final.odb``).
+
 Sign-off judges the clock transition at TT, where the worst pin reads
 41.0 ps. The margins are thinner than release 1.1's in data transition, port
 register skew and hold at FF, and each holds.

@@ -6,11 +6,11 @@ through a 256-bit AXI4 read port, and writes the message in wire format downward
 AXI4 write port so that it ends exactly at the buffer end, with every length prefix known when it
 is written. It is one flat level, `cygnus_ser`, in ASAP7 at 1.0 GHz, with 16 SRAM macros.
 
-![Routed second stepping of the release run, cells coloured by unit](runs/r28_final.png)
+![Routed first stepping of the frozen RTL, cells coloured by unit](runs/r35_final.png)
 
-The release run's second stepping, fill left out: the staging ring's macros in the north-east, the
-schema tables along the south edge, the frame stack on the west edge, and the fetch unit (green),
-encoder (orange), shifter (red) and walker (blue) between them.
+The first stepping of the frozen RTL (run r35), fill left out: the staging ring's macros in the
+north-east, the schema tables along the south edge, the frame stack on the west edge, and the fetch
+unit (green), encoder (orange), shifter (red) and walker (blue) between them.
 
 ## Status
 
