@@ -86,7 +86,7 @@ Layout of the frozen RTL so far (not signed off; setup and hold at the flow's ma
 | Routed rounds | none in that flow | round 1: 8 loads split, 3 port nets buffered; rounds 2 and 3 found nothing; +7.8 ps; +4.0 ps | | |
 
 First stepping (`signoff/cygnus_ser.toml`) on the frozen RTL cab746f, run r35 (`signoff run
---record`, then SIGNOFF PASS with `--release`; project checks not yet run):
+--record`, then SIGNOFF PASS with `--release`; then `make level-checks`):
 
 | Target | Limit | Run r35 |
 |---|---|---|
@@ -101,7 +101,9 @@ First stepping (`signoff/cygnus_ser.toml`) on the frozen RTL cab746f, run r35 (`
 | Setup at SS; hold at FF and SS | 0 ps | +7.8 ps; +4.0 and +30.4 ps |
 | Data transition at SS; clock transition at TT | 100 ps; 60 ps | 97.9 ps; 41.0 ps |
 | Port register skew at SS | 50 ps | 46.6 ps |
-| `core_clk` insertion at SS | reported | 395.1 ps |
+| `core_clk` insertion at SS (aim about 300 ps); SRAM clock lead (aim 40 to 60 ps) | reported | 395.1 ps (423.3 ps by `make figures`); 49.5 to 79.2 ps, 4 of 16 in the aim |
+| SLVT share; hold buffers against cell area | 35%; 10% | 6.80%; 2.76% |
+| Scan shift, 9 chains; outputs known after reset | pass | pass |
 | Static IR drop, VDD and VSS | 3% | 0.91% and 1.10% |
 | Router violations, DRC, LVS | none | none (DRC: stock classes only, 89 of 442 windows) |
 | Power, workload at TT | reported | 117.2 mW |
@@ -189,9 +191,8 @@ every run).
 Each is given in full in the closure notes, Known weaknesses.
 
 - Of the frozen RTL cab746f only the first stepping is signed off (run r35). The second stepping's
-  and the compact's figures above are those of release 1.1's RTL, and the first stepping's project
-  checks (figures, idle power, scan shift, four-state, SRAM margins, clock budget, views and top
-  timing) have not run on r35.
+  and the compact's figures above are those of release 1.1's RTL, and the checks across levels
+  (SRAM margins, clock budget, views and top timing) have not run on the new layouts.
 - The first stepping of the frozen RTL signs off with thin margins: data transition 97.9 ps
   against 100, port register skew 46.6 ps against 50, and hold +4.0 ps at FF (run r35).
 - OpenSTA applies the SDC's clock transition limit to no pin, so the flow measures clock pins
