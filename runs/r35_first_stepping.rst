@@ -175,6 +175,22 @@ Sign-off judges the clock transition at TT, where the worst pin reads
 41.0 ps. The margins are thinner than release 1.1's in data transition, port
 register skew and hold at FF, and each holds.
 
-Not yet run when recorded: the first stepping's project checks (figures,
-idle power, scan shift, four-state), the checks across levels, and the
-second stepping after its Vt stage (its build was running).
+Project checks
+--------------
+
+``make level-checks`` on the signed-off database:
+
+::
+
+   four-state: PASS, 11 control outputs known in each of 200 cycles after reset
+   scan-shift: PASS 9 chains, lengths 1556 1557 1557 1557 1556 1557 1557 1557 (core_clk) 118 (cfg_clk)
+   PASS slvt_share_pct 6.80 at most 35
+   PASS hold_buffer_area_pct 2.76 under 10
+   REPORTED clock_insertion_mean_ps/core_clk/ss 423.3 aim about 300
+   SRAM lead at SS 49.5 to 79.2 ps, 4 of 16 within the aim of 40 to 60 ps
+   idle-power: idle 2.79 mW, load 29.6 mW, ratio 9.4% (limit 15%) PASS
+
+Not yet run when recorded: the checks across levels (SRAM margins, clock
+budget, views, top timing), and the second stepping after its Vt stage (its
+round 1 was waiting for the heavy lock behind the compact's detailed route).
+

@@ -90,6 +90,19 @@ tree stage with the flow of commit 583fc7e (long tree wires get repeaters):
 ::
 
    clock repair:   worst slack max 11.2, min 4.6; 11 clock pins over 57 ps by the placement estimate
+   global route:   worst slack max -16.8, min 8.8, tns max -20.9, no overflow; 27 clock pins over 57 ps
 
-Not yet run when recorded: the global route (running), the detailed route,
+The setup miss is one path, the job unit's carry chain of thirteen RVT
+``AND3x1`` cells from ``job.descriptor[24]`` to ``job.cpl_address_high[23]``,
+whose capture clock comes 60 ps before its launch clock; the trial by stage
+scripts had the same path at +5.0 ps before its last legalization. The route
+repair's Vt swaps and the routed parasitics are left to recover it (the first
+stepping gained 12.4 ps from global route to route repair in run r35). The
+clock pins over 57 ps are leaf drivers of the ungated registers' tree and of
+the fetch unit's extract clock (74.0 ps at worst by the estimate), for the
+routed rounds to split. The detailed route was held until the first
+stepping's sign-off had the heavy lock, and then started.
+
+Not yet run when recorded: the rest of the detailed route, the route repair,
 the routed rounds, fill and GDS, the sign-off and the project checks.
+

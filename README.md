@@ -49,8 +49,9 @@ first round then split eight loads (five of them clock loads) and buffered three
 the next two found nothing over a limit (setup +7.8 ps, hold +4.0 ps at the flow's margins, no
 clock pin over 57 ps). Fill and GDS followed, and `signoff` passed, first with `--record` and then with `--release`
 (setup +7.8 ps at SS, hold +4.0 ps at FF, data transition 97.9 ps, clock transition 41.0 ps at TT,
-port register skew 46.6 ps). Its project checks (`make level-checks`) and the second stepping's
-build were running at this commit, and the second stepping's sign-off follows them. Run r36 builds the compact from its clock tree with the read-pin band. Its
+port register skew 46.6 ps). Its project checks (`make level-checks`: four-state, scan shift,
+layout figures, idle power) pass. The second stepping's build was running at this commit, and its
+sign-off follows it. Run r36 builds the compact from its clock tree with the read-pin band. Its
 global route ended at setup -16.8 ps (one job-unit carry chain) and hold +8.8 ps with no overflow,
 and its detailed route was running at this commit. The run records r35 and r36 give the progress.
 
@@ -102,7 +103,7 @@ First stepping (`signoff/cygnus_ser.toml`) on the frozen RTL cab746f, run r35 (`
 | Data transition at SS; clock transition at TT | 100 ps; 60 ps | 97.9 ps; 41.0 ps |
 | Port register skew at SS | 50 ps | 46.6 ps |
 | `core_clk` insertion at SS (aim about 300 ps); SRAM clock lead (aim 40 to 60 ps) | reported | 395.1 ps (423.3 ps by `make figures`); 49.5 to 79.2 ps, 4 of 16 in the aim |
-| SLVT share; hold buffers against cell area | 35%; 10% | 6.80%; 2.76% |
+| SLVT share; hold buffers against cell area; idle against full-load power | 35%; 10%; 15% | 6.80%; 2.76%; 9.4% |
 | Scan shift, 9 chains; outputs known after reset | pass | pass |
 | Static IR drop, VDD and VSS | 3% | 0.91% and 1.10% |
 | Router violations, DRC, LVS | none | none (DRC: stock classes only, 89 of 442 windows) |
