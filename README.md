@@ -47,20 +47,24 @@ with no overflow, detailed route clean (620,301 um), and route repair at +12.9 p
 left three data pins behind an over-limit driver, so the rounds were mended and run again. Their
 first round then split eight loads (five of them clock loads) and buffered three port nets, and
 the next two found nothing over a limit (setup +7.8 ps, hold +4.0 ps at the flow's margins, no
-clock pin over 57 ps). Fill and GDS followed, and `signoff` passed, first with `--record` and then with `--release`
-(setup +7.8 ps at SS, hold +4.0 ps at FF, data transition 97.9 ps, clock transition 41.0 ps at TT,
+clock pin over 57 ps). Fill and GDS followed, and `signoff` passed, first with `--record` and then
+with `--release` (setup +7.8 ps at SS, hold +4.0 ps at FF, data transition 97.9 ps, clock transition 41.0 ps at TT,
 port register skew 46.6 ps). Its project checks (`make level-checks`: four-state, scan shift,
 layout figures, idle power) pass. The second stepping's build was running at this commit, and its
 sign-off follows it. Run r36 builds the compact from its clock tree with the read-pin band. Its
 global route ended at setup -16.8 ps (one job-unit carry chain) and hold +8.8 ps with no overflow,
 and its detailed route was running at this commit. The run records r35 and r36 give the progress.
+The first stepping's databases are those of r35, whose stages ran at commits 80c24a7 (floorplan to
+route repair) and 91026da (routed rounds to GDS); the flow at this commit rebuilds them by content
+stamps without change (the compact's read-pin band leaves the first stepping's floorplan equal byte
+for byte).
 
 Release 1.1, from commit b184674 (RTL 55cac54), is the last signed-off release. Its release run,
 r28, gave SIGNOFF PASS under `--release` (`signoff`, the machine's sign-off command) on
 `cygnus_ser` (29 checks pass, 5 not applicable) and `cygnus_ser_eco` (30 pass, 4 not applicable),
-and the compact derivative, `cygnus_ser_compact`, gave SIGNOFF PASS in run r30. The layout figures
-below are from those runs, on the netlist of RTL 55cac54, and are taken again when the new layouts
-are signed off. Every figure on an SRAM path, the power and the IR drop are estimates, because the kit's
+and the compact derivative, `cygnus_ser_compact`, gave SIGNOFF PASS in run r30. The second
+stepping's and the compact's figures below are from those runs, on the netlist of RTL 55cac54, and
+are taken again when their new layouts are signed off. Every figure on an SRAM path, the power and the IR drop are estimates, because the kit's
 SRAMs have one typical model (known weaknesses). `signoff/pending` is empty.
 
 ## Targets and figures
@@ -69,7 +73,7 @@ Function of the frozen RTL (cab746f), run r34 (`signoff run --only lock,design,b
 
 | Target | Limit | r34 |
 |---|---|---|
-| Bench: every run passes | 11 runs | 11 of 11; on the synthesized netlist 11 of 11 from four starts (final netlist not yet run) |
+| Bench: every run passes | 11 runs | 11 of 11; on the synthesized netlist 11 of 11 from four starts (the first stepping's final netlist in run r35) |
 | Line and branch coverage | 90% | 99.6% and 98.4% |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 |
 | Scalar fields (lowest of three layouts), string and packed bytes per kcycle | 950; 30,400; 30,400 | 990; 30,853; 31,348 |
