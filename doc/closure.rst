@@ -42,6 +42,25 @@ the design review's cases 28 to 37 give the faults found in it.
   74.9 ps, clock transition 36.4 ps, port register skew 34.1 ps and IR drop 1.45%. Every project
   check passed on it, and its ``--record`` run wrote the compact's figures (run record r30).
 
+Layouts of the frozen RTL
+-------------------------
+
+- Release run r34 built the three levels of RTL cab746f. Its first stepping left 15 clock pins over
+  60 ps at SS after its route repair, unseen by the flow because OpenSTA applies the SDC's clock
+  transition limit to no pin, and its compact missed setup by 367.4 ps at global route on the read
+  data (run record r34). Neither was signed off.
+- The flow now measures clock pins itself, the first stepping's tree takes branch-point buffers and
+  long-wire repeaters, and three routed rounds follow every level's route repair (the plan, Clock
+  tree and Repair margins). The compact keeps the rows under its read pins free at global
+  placement (the plan, Pins).
+- Run r35 rebuilt the first stepping. Its first round split eight loads, five of them clock loads,
+  and buffered three port nets, and ``signoff`` gave SIGNOFF PASS under ``--release`` with setup
+  +7.8 ps at SS, hold +4.0 ps at FF and +30.4 ps at SS, data transition 97.9 ps, clock transition
+  41.0 ps at TT, port register skew 46.6 ps and IR drop 1.10%. Its project checks pass (run record
+  r35).
+- The second stepping on r35's first stepping and the compact (run r36) were still being built when
+  these notes were written.
+
 Release 1.1
 -----------
 
