@@ -59,7 +59,8 @@ Layouts of the frozen RTL
   41.0 ps at TT, port register skew 46.6 ps and IR drop 1.10%. Its project checks pass (run record
   r35).
 - The second stepping on r35's first stepping and the compact (run r36) were still being built when
-  these notes were written.
+  these notes were written. The compact's route repair ended at setup -17.1 ps on the job unit's
+  carry chain, for its routed rounds (run record r36).
 
 Release 1.1
 -----------

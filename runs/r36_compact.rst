@@ -103,6 +103,17 @@ the fetch unit's extract clock (74.0 ps at worst by the estimate), for the
 routed rounds to split. The detailed route was held until the first
 stepping's sign-off had the heavy lock, and then started.
 
-Not yet run when recorded: the rest of the detailed route, the route repair,
-the routed rounds, fill and GDS, the sign-off and the project checks.
+::
+
+   detailed route: Total wire length = 589404 um, 0 violations
+   route repair:   worst slack max -17.1, min 2.5; 4 Vt swaps; 3 data pins over 75 ps (78.4 ps at worst), 12 clock pins over 57 ps (64.1 ps at worst)
+
+The setup miss did not shrink from global route to route repair, unlike the
+first stepping's, and the route repair swaps Vt for transitions and hold
+only. The first routed round repairs setup when the worst slack is negative,
+splits the clock and data loads over their limits, and was waiting for the
+heavy lock behind the second stepping's round 1 when recorded.
+
+Not yet run when recorded: the routed rounds, fill and GDS, the sign-off and
+the project checks.
 

@@ -53,7 +53,9 @@ port register skew 46.6 ps). Its project checks (`make level-checks`: four-state
 layout figures, idle power) pass. The second stepping's build was running at this commit, and its
 sign-off follows it. Run r36 builds the compact from its clock tree with the read-pin band. Its
 global route ended at setup -16.8 ps (one job-unit carry chain) and hold +8.8 ps with no overflow,
-and its detailed route was running at this commit. The run records r35 and r36 give the progress.
+its detailed route was clean (589,404 um), and its route repair ended at setup -17.1 ps and hold
++2.5 ps, for its routed rounds, which had not run at this commit. The run records r35 and r36 give
+the progress.
 The first stepping's databases are those of r35, whose stages ran at commits 80c24a7 (floorplan to
 route repair) and 91026da (routed rounds to GDS); the flow at this commit rebuilds them by content
 stamps without change (the compact's read-pin band leaves the first stepping's floorplan equal byte
@@ -86,8 +88,8 @@ Layout of the frozen RTL so far (not signed off; setup and hold at the flow's ma
 | Die | 255.096 x 169.560 um | same | 239.544 x 160.920 um (fixed) | same |
 | Clock repair | +9.9 ps; -2.7 ps | +7.3 ps; +5.1 ps | +12.4 ps; +6.4 ps | +11.2 ps; +4.6 ps |
 | Global route | -5.9 ps; +13.6 ps; no overflow | +0.5 ps; +13.2 ps; no overflow | -367.4 ps (500 `m_axi_rdata` paths); stopped | -16.8 ps (one carry chain); +8.8 ps; no overflow |
-| Detailed route | 613,919 um, no violation | 620,301 um, no violation | not run | |
-| Route repair | +6.9 ps; +8.7 ps; 2 data pins over 100 ps, 15 clock pins over 60 ps | +12.9 ps; +7.1 ps; 18 data pins over 100 ps, 5 clock pins over 57 ps | | |
+| Detailed route | 613,919 um, no violation | 620,301 um, no violation | not run | 589,404 um, no violation |
+| Route repair | +6.9 ps; +8.7 ps; 2 data pins over 100 ps, 15 clock pins over 60 ps | +12.9 ps; +7.1 ps; 18 data pins over 100 ps, 5 clock pins over 57 ps | | -17.1 ps; +2.5 ps; 3 data pins over 75 ps, 12 clock pins over 57 ps |
 | Routed rounds | none in that flow | round 1: 8 loads split, 3 port nets buffered; rounds 2 and 3 found nothing; +7.8 ps; +4.0 ps | | |
 
 First stepping (`signoff/cygnus_ser.toml`) on the frozen RTL cab746f, run r35 (`signoff run
@@ -208,10 +210,10 @@ Each is given in full in the closure notes, Known weaknesses.
   split five in run r35).
 - Each routed round's incremental route stopped once on DRT-1231 at the same pin
   (`fetch.queue_kind[2][0]$_DFFE_PP_/SE`) in run r35, and its retry costs about 25 minutes.
-- The compact derivative of the frozen RTL is built only through global route. With the rows
-  under its read pins kept free, two trials ended that stage at setup +1.2 and -1.9 ps (one walker
-  path), and eleven clock buffer inputs of the ungated registers' tree read 76 to 88 ps there, for
-  the routed rounds to split (closure notes).
+- The compact derivative of the frozen RTL is built only through route repair (run r36), which
+  ended at setup -17.1 ps on one job-unit carry chain, with hold +2.5 ps and 12 clock pins over
+  57 ps left for its routed rounds. With the rows under its read pins kept free, two earlier trials
+  had ended global route at +1.2 and -1.9 ps (closure notes).
 - The frame stack's refills are never late with the walker as it is, so the bench never reaches
   the stack's own SRAM reads for a pop or close, a cancelled refill or a shared read. Those ran
   only in a scratch unit test, which is not kept.
