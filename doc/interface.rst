@@ -721,5 +721,5 @@ A reset of one domain alone leaves the other able to finish:
   takes the request as a new access when the reset ends, and a write is
   performed then even if it was performed before the reset.
 - The core copy of ``intake_hold`` resets to held and follows ``CONTROL``
-  from the eighth ``core_clk`` edge after ``core_rst_n`` rises, so a core
+  from the ninth ``core_clk`` edge after ``core_rst_n`` rises, so a core
   reset never releases the hold. A configuration reset sets the hold.
