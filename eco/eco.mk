@@ -11,6 +11,7 @@ ECO_SPEF := $(ECO_BUILD)/reports/route_repair.spef
 ECO_ROUND_1 := $(ECO_BUILD)/8_eco_1.odb
 ECO_ROUND_2 := $(ECO_BUILD)/8_eco_2.odb
 ECO_REPAIR := $(ECO_BUILD)/8_repair.odb
+ECO_CLEAN := $(ECO_BUILD)/8_clean.odb
 ECO_FINAL := $(ECO_BUILD)/final/6_final.odb
 ECO_GDS := $(ECO_BUILD)/final/6_final.gds
 
@@ -30,8 +31,11 @@ $(ECO_BUILD)/stamps/eco_route_2: FORCE | $(ECO_ROUND_1)
 $(ECO_BUILD)/stamps/eco_route_3: FORCE | $(ECO_ROUND_2)
 	$(call stamp,$(ECO_ROUND_2) $(LOAD) $(SDC) $(ECO_SDC) eco/eco_route.tcl flow/scripts/route_layers.tcl flow/scripts/port_nets.tcl eco/eco_access.tcl eco/pin_access.tcl eco/detail_route.tcl flow/scripts/clock_network.tcl flow/scripts/view_extract.tcl)
 
-$(ECO_BUILD)/stamps/final: FORCE | $(ECO_REPAIR)
-	$(call stamp,$(ECO_REPAIR) $(LOAD) flow/scripts/finish.tcl)
+$(ECO_BUILD)/stamps/clean: FORCE | $(ECO_REPAIR)
+	$(call stamp,$(ECO_REPAIR) $(LOAD) eco/route_clean.tcl flow/scripts/route_layers.tcl eco/eco_access.tcl eco/detail_route.tcl)
+
+$(ECO_BUILD)/stamps/final: FORCE | $(ECO_CLEAN)
+	$(call stamp,$(ECO_CLEAN) $(LOAD) flow/scripts/finish.tcl)
 
 $(ECO_BUILD)/stamps/gds: FORCE | $(ECO_FINAL)
 	$(call stamp,$(ECO_FINAL))
@@ -70,8 +74,14 @@ $(ECO_ROUND_2): $(ECO_BUILD)/stamps/eco_route_2
 $(ECO_REPAIR): $(ECO_BUILD)/stamps/eco_route_3
 	$(call eco_round,2,3)
 
+# The router's markers left by the last round that routed are routed again (eco/route_clean.tcl);
+# with none, the database goes through unchanged.
+$(ECO_CLEAN): $(ECO_BUILD)/stamps/clean
+	CLEAN_INPUT=$(ECO_REPAIR) CLEAN_OUTPUT=$@ CLEAN_REPORTS=$(ECO_BUILD)/reports/clean \
+	  $(HEAVY) $(OPENROAD) -log $(ECO_BUILD)/logs/8_clean.log eco/route_clean.tcl
+
 $(ECO_FINAL): $(ECO_BUILD)/stamps/final
-	FLOW_BUILD=$(ECO_BUILD) $(OPENROAD) -log $(ECO_BUILD)/logs/9_finish.log flow/scripts/finish.tcl
+	FLOW_BUILD=$(ECO_BUILD) FINISH_INPUT=$(ECO_CLEAN) $(OPENROAD) -log $(ECO_BUILD)/logs/9_finish.log flow/scripts/finish.tcl
 
 $(ECO_GDS): $(ECO_BUILD)/stamps/gds
 	$(call stream_gds,$(ECO_BUILD))

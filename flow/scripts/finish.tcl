@@ -1,5 +1,6 @@
 source flow/scripts/load.tcl
-# The first stepping finishes its route repair's database, the compact derivative its last round's.
+# Each level finishes its last routed round's database (FINISH_INPUT), the second stepping its
+# route clean-up's.
 set finish_input $build/8_repair.odb
 if {[info exists ::env(FINISH_INPUT)]} {
   set finish_input $::env(FINISH_INPUT)
