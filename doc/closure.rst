@@ -175,7 +175,7 @@ that CI runs.
    * - ``make sources``
      - Writes the IR feed points from the final M7 straps and fails if they changed
    * - ``make eco``
-     - The second stepping: Vt swaps on a copy of the routed database with the second stepping's constraints, three rounds of buffering and incremental route where misses are left, fill and GDS
+     - The second stepping: Vt swaps on a copy of the routed database with the second stepping's constraints, three rounds of buffering and incremental route where misses are left, the route clean-up of the router's markers left, fill and GDS
    * - ``make eco-changes``
      - Added and moved instances of the second stepping against the base (at most 2% and 5%)
    * - ``make eco-signoff``
@@ -244,6 +244,18 @@ also split clock loads over 57 ps (the plan, Repair margins). In run r35 each of
 stepping's rounds stopped once on DRT-1231 at ``fetch.queue_kind[2][0]$_DFFE_PP_/SE``, also in a
 round that changed no net, and routed clean on its second attempt. A round that changes no net now
 writes its input through without a route.
+
+The router stops after its set number of iterations (12 in a round) and writes its database with
+the markers left, which it also stores in the database. The second stepping on run r35's first
+stepping ended its first round with 10 markers (four shorts, and spacing and end-of-line rules on
+``job_data[86]``, ``job_data[92]`` and the nets of the port buffers that the round had put next to
+the west edge's pins), after a first attempt that stopped on DRT-1231. A later round that finds
+nothing to repair writes such a database through. A clean-up stage after the last round
+(``eco/route_clean.tcl``) therefore reads the markers stored in its input, routes the nets that
+they name again with 30 iterations, and fails if the output still holds one; with no marker it
+copies the database through. Its marker check was seen to fail on that round's database and to
+pass on the compact's first round and the first stepping's last. The levels' own rounds have no
+such stage; their markers are judged by ``signoff``'s routing check.
 
 Project checks
 --------------

@@ -897,7 +897,9 @@ and routes only the nets that it changed. A round with nothing left writes
 its input through unchanged. On r34's route, Vt swaps alone left the port
 net of ``job_data[33]`` at 110.2 ps, because its hold buffer stood 15 um up
 the crowded west edge. The second stepping starts from the last round and
-keeps its tree.
+keeps its tree. After its own last round, the second stepping routes again
+the nets of any marker that the router left in the database
+(``eco/route_clean.tcl``), and stops if one remains.
 
 The compact derivative
 ----------------------
