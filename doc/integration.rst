@@ -414,11 +414,15 @@ timer takes for hold as well. Without corrections the views gave up to
 36.0 ps more setup slack and 56.5 ps more hold slack at SS than the routed
 block, and 21.7 and 30.2 ps at FF, the most on the outputs' hold (runs r24
 and r25, the two steppings within 0.2 ps of each other except the job
-inputs' setup, 28.7 ps against 22.1 ps). A top that times the block from its
-views must therefore tighten each group's budgets by the correction below:
-add the setup correction to the ``-max`` delay and take the hold correction
-from the ``-min`` delay, for inputs and outputs alike. Each correction is the
-largest difference seen, rounded up, plus 3 ps. ``make top-timing`` applies
+inputs' setup, 28.7 ps against 22.1 ps). On run r35's first stepping of RTL
+cab746f they gave up to 38.7 ps more setup slack and 56.8 ps more hold slack
+at SS, and 24.6 and 31.5 ps at FF, and the release 1.1 corrections left four
+input groups 4.6 to 6.1 ps more optimistic than the block. A top that times
+the block from its views must therefore tighten each group's budgets by the
+correction below: add the setup correction to the ``-max`` delay and take the
+hold correction from the ``-min`` delay, for inputs and outputs alike. Each
+correction is the largest difference seen in runs r24, r25 and r35, rounded
+up, plus 3 ps; the second stepping of RTL cab746f was not yet measured. ``make top-timing`` applies
 them (``checks/top/view_corrections.tcl``) and holds the corrected top to
 the routed block.
 
@@ -431,25 +435,25 @@ the routed block.
      - FF setup
      - FF hold
    * - ``m_axi_*`` inputs
-     - 40 ps
-     - 28 ps
-     - 17 ps
-     - 18 ps
+     - 41 ps
+     - 30 ps
+     - 27 ps
+     - 20 ps
    * - ``m_axi_*`` outputs
      - 29 ps
      - 57 ps
      - 19 ps
      - 33 ps
    * - ``job_*``, ``cpl_*`` inputs
+     - 41 ps
      - 32 ps
-     - 28 ps
-     - 16 ps
-     - 19 ps
-   * - ``job_*``, ``cpl_*`` outputs
-     - 39 ps
-     - 59 ps
      - 25 ps
-     - 33 ps
+     - 21 ps
+   * - ``job_*``, ``cpl_*`` outputs
+     - 42 ps
+     - 60 ps
+     - 28 ps
+     - 35 ps
    * - ``reg_*`` inputs
      - 31 ps
      - 10 ps
@@ -461,24 +465,24 @@ the routed block.
      - 8 ps
      - 19 ps
    * - ``scan_*[7:0]`` inputs
+     - 37 ps
      - 29 ps
-     - 26 ps
      - 20 ps
-     - 19 ps
+     - 20 ps
    * - ``scan_*[7:0]`` outputs
-     - 36 ps
+     - 37 ps
      - 60 ps
-     - 22 ps
-     - 34 ps
+     - 24 ps
+     - 35 ps
    * - ``scan_*[8]`` inputs
      - 13 ps
      - 13 ps
      - 9 ps
      - 9 ps
    * - ``scan_*[8]`` outputs
-     - 10 ps
-     - 35 ps
-     - 7 ps
+     - 11 ps
+     - 36 ps
+     - 8 ps
      - 20 ps
 
 With the corrections, every group meets setup and hold at SS and FF in both
