@@ -4,19 +4,18 @@ Cygnus-SER integration notes
 Cygnus-SER is delivered to the chip's top level as one hard block,
 ``cygnus_ser``, in ASAP7. The chip places it eight times, once for each
 engine, and every copy is identical. The block holds its 16 SRAMs and uses
-M1 to M7. Figures in these notes were measured on the views of run r19 (first
-stepping) and run r20 (second stepping) unless another run is named. They
-describe the layout of release 1.1's RTL. The RTL frozen at cab746f widens
-the die to 255.096 x 169.560 um (43,254 um2), so the outline, the pins and
-the view figures below must be taken again from its release run (r34)
-before a top uses them.
+M1 to M7. The outline, the pins and the view corrections below are those of
+the first stepping of RTL cab746f (run r35, views by ``make views-base``).
+Unless another run is named, the other figures were measured on the views
+of run r19 (first stepping) and run r20 (second stepping) of an earlier RTL,
+and are to be taken again from the new layouts before a top relies on them.
 
 Outline and pins
 ----------------
 
-The die is 253.368 x 169.560 um (42,961 um2) with the origin at its
+The die is 255.096 x 169.560 um (43,254 um2) with the origin at its
 lower-left corner, and the abstract has the same size. The core,
-252.288 x 168.480 um, is inset 0.54 um from the die on every side. The
+254.016 x 168.480 um, is inset 0.54 um from the die on every side. The
 outline is frozen with the RTL. Every signal pin is a 0.024 x 0.084 um shape
 that touches the die edge.
 
@@ -54,7 +53,7 @@ interface, and the AXI bits are not in bus order along the north edge. The
 top should therefore route from this file rather than from the port list.
 
 The abstract blocks M1 to M7 over the full height of the die and from the
-west edge to the core's east edge at x = 252.828 um, and the top can route
+west edge to the core's east edge at x = 254.556 um, and the top can route
 over it on M8 and above. The 0.54 um strip along the east edge holds no
 shape of the block and is left open. No shape runs past the outline. The
 supply rails, straps and via stacks end at least 0.517 um inside the die
@@ -1046,7 +1045,9 @@ Its ports, clocks, modes, port budgets and alignment rule are the first
 stepping's, and its limits are the second stepping's (10 ps of hold
 uncertainty and 75 ps of data transition). It has no ECO. Its views,
 netlist, GDS and SPEF belong to its own database, and ``make views`` writes
-them to ``build/views/cygnus_ser_compact``.
+them to ``build/views/cygnus_ser_compact``. The first stepping's column is
+run r35's (RTL cab746f); the compact's is run r30's, on release 1.1's RTL,
+until its layout of RTL cab746f is signed off.
 
 .. list-table::
    :header-rows: 1
@@ -1055,22 +1056,22 @@ them to ``build/views/cygnus_ser_compact``.
      - First stepping
      - Compact derivative
    * - Die
-     - 253.368 x 169.560 um (42,961 um2)
+     - 255.096 x 169.560 um (43,254 um2)
      - 239.544 x 160.920 um (38,547 um2)
    * - Core, inset 0.54 um
-     - 252.288 x 168.480 um
+     - 254.016 x 168.480 um
      - 238.464 x 159.840 um
    * - Abstract's M1 to M7 blockage
-     - x from 0 to 252.828 um
+     - x from 0 to 254.556 um
      - x from 0 to 239.004 um
    * - North pins (M5, ``m_axi_*``)
-     - 672, x from 10.1 to 143.5 um
+     - 672, x from 15.7 to 145.3 um
      - 672, x from 10.1 to 129.7 um
    * - West pins (M4, ``job_*``, ``cpl_*``)
-     - 260, y from 97.3 to 122.2 um
+     - 260, y from 97.4 to 122.2 um
      - 260, y from 47.6 to 123.2 um
    * - South pins (M5)
-     - 107, x from 114.5 to 136.6 um
+     - 107, x from 116.3 to 138.3 um
      - 107, x from 100.7 to 122.7 um
    * - Feed points
      - ``signoff/cygnus_ser.sources.toml``
