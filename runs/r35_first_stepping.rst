@@ -190,7 +190,47 @@ Project checks
    SRAM lead at SS 49.5 to 79.2 ps, 4 of 16 within the aim of 40 to 60 ps
    idle-power: idle 2.79 mW, load 29.6 mW, ratio 9.4% (limit 15%) PASS
 
-Not yet run when recorded: the checks across levels (SRAM margins, clock
-budget, views, top timing), and the second stepping after its Vt stage (its
-round 1 was waiting for the heavy lock behind the compact's detailed route).
+Checks across levels, first stepping alone
+------------------------------------------
+
+In the next session the r35 clone's build folder was attached to a new clone
+of commit a57ddac, whose only change to the first stepping is a comment of
+``flow/scripts/finish.tcl``. ``make views-base`` then rebuilt the final
+database (its GDS stamp matched, so the GDS was kept) and wrote the views, and
+``make margins``, ``make clock-budget`` and ``make top-timing`` ran with
+``STEPPINGS=cygnus_ser`` against the r35 sign-off run's SPEF:
+
+::
+
+   views:        PASS views of cygnus_ser: 0 failed
+   margins:      0 SRAM slacks at or below zero in the nominal and lead-chain cases, 3 with the SRAM models scaled to the corner
+                 nominal: setup in +40.1, read setup +42.5 (walker.descriptor_bank[5]), hold in FF +22.0 (ring.ring0)
+                 sram_corner: read setup -45.3, -31.6 and -8.1 ps (descriptor_bank[5], frames.high_ram, descriptor_bank[7])
+   clock-budget: registers 12581 paths, worst 15.4 ps; SRAMs 16 paths, worst 17.3 ps (ring.ring3.macro)
+                 PASS supply-induced jitter at most 17.3 ps, 20.0 ps allowed
+   top-timing:   FAIL, 4 of 40 checks with the view more optimistic than the block by over 1 ps:
+                 SS job_cpl in setup 140.7 / 135.2, SS scan in setup 215.8 / 211.2,
+                 FF m_axi in setup 271.2 / 265.1, FF job_cpl in setup 365.8 / 359.9 (top / block, ps)
+
+The top-timing check failed on the view corrections of release 1.1. Timed
+without corrections (``checks/top/top_timing.sh`` with a corrections file
+that names only the second stepping, so that it measures the first), the
+views gave up to 38.7 ps more setup slack and 56.8 ps more hold slack than
+the block at SS, and 24.6 and 31.5 ps at FF. Each fixed correction became the
+larger of release 1.1's and r35's (commit 57b14be), and ``make top-timing``
+then passed (40 of 40). The block's own slack under the budgets is thinnest
+on the outputs' setup at SS: 10.1 ps (``scan_out``) and 11.1 ps (job and
+completion outputs).
+
+Second stepping
+---------------
+
+The second stepping's Vt stage was built on r35's last round. Its round 1
+found 145 pins over 75 ps, hold -1.0 ps and setup +7.8 ps. It buffered 14 port
+nets next to their ports and split 6 loads (+10.7 ps, +2.3 ps after repair);
+its route stopped on DRT-1231 at ``fetch.queue_kind[2][0]$_DFFE_PP_/SE`` and
+its second attempt ended after 12 iterations with 10 markers beside the west
+edge's port buffers (58 minutes, 30.3 GB). Round 2 found 61 pins over 75 ps,
+hold +2.9 ps and setup +7.5 ps. The route clean-up stage (commit a57ddac)
+was added for the markers.
 
