@@ -187,6 +187,11 @@ ECO's route retry test.
 | `make figures`, `make idle-power`, `make scan-shift`, `make four-state`, `make port-buffers` | Project checks of a level (`LEVEL=cygnus_ser_compact` for the compact) |
 | `make margins`, `make clock-budget`, `make top-timing`, `make eco-changes` | Project checks across the levels |
 
+No ECO or metal-change script became unneeded with the new layout: every script in `eco/` runs in
+the build, in the second stepping and in every level's routed rounds, so none stands outside the
+build and CI. `runs/r21_clock_trunk.tcl` is a trial script of run record r21 (run at commit b2fe9cd) and is not part of the
+flow.
+
 `build/` holds every result and is not committed, and a stage reruns only when the content of its
 inputs changes. The documents are in `doc/`: the plan, the interface note, the design review, the
 integration notes and the closure notes, which give every target, each check's failing inputs, the
@@ -233,7 +238,8 @@ Each is given in full in the closure notes, Known weaknesses.
 
 - SRAM models: the kit's SRAMs have one typical view and no layout, so every SRAM path, the load
   window's power and the IR drop are estimates; with the models scaled to the corner, read data of
-  eight SRAMs misses setup at SS by up to 63.6 ps (`make margins`, run r28; r25: 58.4 ps).
+  three SRAMs misses setup at SS by up to 45.3 ps on the first stepping of RTL cab746f (`make
+  margins`, run r35; release 1.1's r28: eight SRAMs, up to 63.6 ps).
 - Clock construction aims: the mean `core_clk` insertion is 392.9 ps at SS against about 300 ps
   (run record r20, r21) and the SRAM clock lead 55.9 to 102.9 ps against 40 to 60 ps (run record r19);
   `signoff`'s clock targets, the SRAM margins and the clock budget hold.
@@ -246,7 +252,9 @@ Each is given in full in the closure notes, Known weaknesses.
   record r25).
 - The Liberty views carry no derate and only late clock-to-output arcs, and keep the BUFx2 input
   driver (hold understated by 12.5 ps median); a top applies the integration notes' fixed view
-  corrections, which a database with more optimism outgrows (integration notes, View corrections).
+  corrections, which a database with more optimism outgrows: run r35's first stepping outgrew
+  release 1.1's by up to 10 ps, and the corrections were raised to cover it (integration notes, View
+  corrections). The second stepping of RTL cab746f has not been measured against them.
   The three SPEF views are one extraction, since the kit's rules hold one model.
 - On release 1.1's RTL, equivalence against the RTL rested on 20,000 random cycles for 8
   `frames.context_tag` bits, and 11 `m_axi_awaddr` bits were not compared there.
