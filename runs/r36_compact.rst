@@ -114,6 +114,31 @@ only. The first routed round repairs setup when the worst slack is negative,
 splits the clock and data loads over their limits, and was waiting for the
 heavy lock behind the second stepping's round 1 when recorded.
 
-Not yet run when recorded: the routed rounds, fill and GDS, the sign-off and
-the project checks.
+Routed rounds
+-------------
+
+In the next session the clone was made again at commit 8cfbc28 (the old
+clone was gone; its build folder had survived), and ``make compact``
+resumed at the rounds with the heavy lock shared with the second stepping:
+
+::
+
+   round 1: 0 data pins over 75 ps, 12 clock pins over 57 ps, hold +2.5, setup -17.1 ps
+            12 clock loads buffered halfway along their wires, 3 hold buffers, 1 setup buffer: setup +11.6, hold +2.0 ps
+            15 cells added, 22 nets routed; attempt 1 stopped on DRT-1231 at fetch.spare_token[134]/SE,
+            attempt 2 at fetch.head_token[87]/SE and fetch.line_bank[1].data[59]/SE, attempt 3 routed (0 markers)
+   round 2: 0 data pins over 75 ps, 9 clock pins over 57 ps, hold -3.8, setup +10.5 ps
+            9 clock loads split, 12 hold buffers: setup +10.5, hold +2.0 ps; 21 cells, 36 nets, 1 attempt (0 markers)
+   round 3: 0 data pins, 0 clock pins over 57 ps, hold +1.9, setup +11.2 ps: nothing left, written unchanged
+   fill and GDS: done
+
+The carry chain's setup miss was closed by the first round: its capture
+clock is on a leaf whose driver the round split, and the round's setup
+repair added one buffer. Each split of a clock load moves the arrival of the
+registers behind it, and the port register skew and SRAM leads are judged
+only at sign-off. The three attempts of round 1 took about 90 minutes.
+
+Not yet run when recorded: the sign-off (``--record``, then ``--release``)
+and the project checks; the record run was waiting for the heavy lock behind
+the second stepping's third round.
 
