@@ -132,9 +132,9 @@ resumed at the rounds with the heavy lock shared with the second stepping:
    round 3: 0 data pins, 0 clock pins over 57 ps, hold +1.9, setup +11.2 ps: nothing left, written unchanged
    fill and GDS: done
 
-The carry chain's setup miss was closed by the first round: its capture
-clock is on a leaf whose driver the round split, and the round's setup
-repair added one buffer. Each split of a clock load moves the arrival of the
+The first round closed the setup miss: after its clock-load splits and hold
+buffers, its setup repair added one buffer and reported +11.6 ps. Which of
+these moved the carry chain's slack was not examined. Each split of a clock load moves the arrival of the
 registers behind it, and the port register skew and SRAM leads are judged
 only at sign-off. The three attempts of round 1 took about 90 minutes.
 
