@@ -22,44 +22,43 @@ slots from its SRAMs, presence reloads no longer hold up the fields behind them,
 buffer replaces its least recently used line. On the frozen RTL every bench run passes, coverage
 and mutants pass, and the lowest scalar figure is 990 (run r34, in the working copy).
 
-The first stepping of the frozen RTL gave SIGNOFF PASS under `--release` in run r35 (29 checks
-pass, 5 not applicable), after its figures were recorded in a run of their own. The second
-stepping and the compact derivative of the frozen RTL are not signed off yet, so release 1.2 (the
-compact derivative and the new RTL) is open. Release run r34 built the three levels from a clean
-clone beside the locked limits, with an empty build folder (run record r34). The new netlist widens
-the first stepping's die to 255.096 x 169.560 um (43,254 um2, within the specification's 42,000 to
-43,400). Its first stepping routed clean, but its route repair left two data pins over 100 ps and
-15 clock pins over the 60 ps clock limit at SS, which no stage had reported, because OpenSTA applies
-the SDC's clock transition limit to no pin. Its compact's global route ended at -367.4 ps of setup
-on 500 `m_axi_rdata` paths, whose hold buffers the stage's legalizations had pushed along the full
-rows under the read pins. Neither was signed off, and r34's sign-off of the steppings was cut off.
+What is closed and what is open on the frozen RTL, at this commit:
 
-The flow now measures every clock pin itself at clock repair, global route and route repair. The
-first stepping's tree takes branch-point buffers beyond 20 um, as the compact's does, and a
-repeater on any tree wire over 60 um. Three routed rounds follow every level's route repair: each
-splits a load over its limit, a clock load included, and buffers a port net next to its port, and
-the second stepping starts from the first stepping's last round (commits 8d571e0 to 91026da). The
-compact keeps 16 rows under its read pins out of global placement (583fc7e, the plan's Pins).
+- Closed: the first stepping gave SIGNOFF PASS under `--release` in run r35 (29 checks pass, 5 not
+  applicable), after its figures were recorded in a run of their own, and its project checks pass.
+  On it alone, the views, the SRAM margins and the clock budget pass, and the top-timing check
+  passes with view corrections raised for it (it failed four groups with release 1.1's).
+- Open: the compact derivative (run r36) is built to GDS, with its routed rounds closing the setup
+  miss of its route repair; its `--record` sign-off was waiting for the heavy-job lock.
+- Open: the second stepping, built on r35's first stepping, was in its third routed round; a route
+  clean-up stage after its last round was added because its first round's route ended with 10
+  markers (commit a57ddac).
+- Open: the release run `make signoff SIGNOFF_ARGS=--release` over the three levels, and the
+  checks across levels that need all three (margins, clock budget, views and top timing of the
+  second stepping and the compact). Release 1.2 (the compact derivative and the new RTL) is open.
 
-Run r35 rebuilt the first stepping with this flow: global route at setup +0.5 ps and hold +13.2 ps
-with no overflow, detailed route clean (620,301 um), and route repair at +12.9 ps and +7.1 ps with
-18 data pins over 100 ps and 5 clock pins over 57 ps left for the rounds. A first run of the rounds
-left three data pins behind an over-limit driver, so the rounds were mended and run again. Their
-first round then split eight loads (five of them clock loads) and buffered three port nets, and
-the next two found nothing over a limit (setup +7.8 ps, hold +4.0 ps at the flow's margins, no
-clock pin over 57 ps). Fill and GDS followed, and `signoff` passed, first with `--record` and then
-with `--release` (setup +7.8 ps at SS, hold +4.0 ps at FF, data transition 97.9 ps, clock transition 41.0 ps at TT,
-port register skew 46.6 ps). Its project checks (`make level-checks`: four-state, scan shift,
-layout figures, idle power) pass. The second stepping's build was running at this commit, and its
-sign-off follows it. Run r36 builds the compact from its clock tree with the read-pin band. Its
-global route ended at setup -16.8 ps (one job-unit carry chain) and hold +8.8 ps with no overflow,
-its detailed route was clean (589,404 um), and its route repair ended at setup -17.1 ps and hold
-+2.5 ps, for its routed rounds, which had not run at this commit. The run records r35 and r36 give
-the progress.
+How the layouts got here: release run r34 built the three levels from a clean clone beside the
+locked limits, with an empty build folder (run record r34). The new netlist widens the first
+stepping's die to 255.096 x 169.560 um (43,254 um2, within the specification's 42,000 to 43,400).
+Its route repair left 15 clock pins over the 60 ps clock limit at SS, which no stage had reported,
+because OpenSTA applies the SDC's clock transition limit to no pin, and its compact's global route
+ended at -367.4 ps of setup on 500 `m_axi_rdata` paths, whose hold buffers the stage's
+legalizations had pushed along the full rows under the read pins. The flow now measures every clock
+pin itself at clock repair, global route and route repair; the first stepping's tree takes
+branch-point buffers beyond 20 um and a repeater on any tree wire over 60 um; three routed rounds
+follow every level's route repair, each splitting a load over its limit (a clock load included)
+and buffering a port net next to its port, and the second stepping starts from the first
+stepping's last round (commits 8d571e0 to 91026da). The compact keeps 16 rows under its read pins
+out of global placement (583fc7e, the plan's Pins). The run records r35 and r36 give each run's
+figures.
+
 The first stepping's databases are those of r35, whose stages ran at commits 80c24a7 (floorplan to
 route repair) and 91026da (routed rounds to GDS); the flow at this commit rebuilds them by content
-stamps without change (the compact's read-pin band leaves the first stepping's floorplan equal byte
-for byte).
+stamps without change, and its final database was rebuilt equal at a57ddac (its GDS stamp matched).
+The compact's databases are r36's (rounds at 8cfbc28). The second stepping's rounds ran at
+8cfbc28 (round 1: 145 pins over 75 ps, ended with 10 router markers; round 2: 61 pins, routed
+clean; round 3: 22 pins, running at this commit), and its clean-up, fill and GDS follow at a57ddac
+or later (run record r35).
 
 Release 1.1, from commit b184674 (RTL 55cac54), is the last signed-off release. Its release run,
 r28, gave SIGNOFF PASS under `--release` (`signoff`, the machine's sign-off command) on
@@ -81,7 +80,7 @@ Function of the frozen RTL (cab746f), run r34 (`signoff run --only lock,design,b
 | Scalar fields (lowest of three layouts), string and packed bytes per kcycle | 950; 30,400; 30,400 | 990; 30,853; 31,348 |
 | Synthesized cells | at most 100,000 | 66,496 and 16 macros |
 
-Layout of the frozen RTL so far (not signed off; setup and hold at the flow's margins, from the flow's own reports):
+Layout of the frozen RTL by stage (setup and hold at the flow's margins, from the flow's own reports; the first stepping of r35 is signed off below):
 
 | Stage | First stepping, r34 | First stepping, r35 | Compact, r34 | Compact, r36 |
 |---|---|---|---|---|
@@ -90,7 +89,7 @@ Layout of the frozen RTL so far (not signed off; setup and hold at the flow's ma
 | Global route | -5.9 ps; +13.6 ps; no overflow | +0.5 ps; +13.2 ps; no overflow | -367.4 ps (500 `m_axi_rdata` paths); stopped | -16.8 ps (one carry chain); +8.8 ps; no overflow |
 | Detailed route | 613,919 um, no violation | 620,301 um, no violation | not run | 589,404 um, no violation |
 | Route repair | +6.9 ps; +8.7 ps; 2 data pins over 100 ps, 15 clock pins over 60 ps | +12.9 ps; +7.1 ps; 18 data pins over 100 ps, 5 clock pins over 57 ps | | -17.1 ps; +2.5 ps; 3 data pins over 75 ps, 12 clock pins over 57 ps |
-| Routed rounds | none in that flow | round 1: 8 loads split, 3 port nets buffered; rounds 2 and 3 found nothing; +7.8 ps; +4.0 ps | | |
+| Routed rounds | none in that flow | round 1: 8 loads split, 3 port nets buffered; rounds 2 and 3 found nothing; +7.8 ps; +4.0 ps | | round 1: 12 clock loads split, +11.6 ps; +2.0 ps; round 2: 9 clock loads split, 12 hold buffers, +10.5 ps; +2.0 ps; round 3 found nothing (+11.2 ps; +1.9 ps); fill and GDS built |
 
 First stepping (`signoff/cygnus_ser.toml`) on the frozen RTL cab746f, run r35 (`signoff run
 --record`, then SIGNOFF PASS with `--release`; then `make level-checks`):
@@ -189,8 +188,8 @@ ECO's route retry test.
 
 No ECO or metal-change script became unneeded with the new layout: every script in `eco/` runs in
 the build, in the second stepping and in every level's routed rounds, so none stands outside the
-build and CI. `runs/r21_clock_trunk.tcl` is a trial script of run record r21 (run at commit b2fe9cd) and is not part of the
-flow.
+build and CI. `runs/r21_clock_trunk.tcl` is a trial script of run record r21 (run at commit
+b2fe9cd) and is not part of the flow.
 
 `build/` holds every result and is not committed, and a stage reruns only when the content of its
 inputs changes. The documents are in `doc/`: the plan, the interface note, the design review, the
@@ -203,8 +202,16 @@ every run).
 Each is given in full in the closure notes, Known weaknesses.
 
 - Of the frozen RTL cab746f only the first stepping is signed off (run r35). The second stepping's
-  and the compact's figures above are those of release 1.1's RTL, and the checks across levels
-  (SRAM margins, clock budget, views and top timing) have not run on the new layouts.
+  and the compact's sign-off figures above are those of release 1.1's RTL, and the checks across
+  levels have run on the first stepping alone.
+- Each routed round of the second stepping and of the first stepping stops once on DRT-1231 at
+  `fetch.queue_kind[2][0]$_DFFE_PP_/SE` and routes on its second attempt; the compact's first round
+  needed three attempts (runs r35, r36). A round's route took 30 to 90 minutes.
+- The levels' own routed rounds have no route clean-up stage: a router marker left in their last
+  round would be found only by `signoff`'s routing check (the second stepping's clean-up covers
+  its own rounds).
+- The compact's rounds split 21 clock loads after its tree was balanced (run r36); its port register
+  skew and SRAM leads are judged only at its sign-off, which had not run at this commit.
 - The first stepping of the frozen RTL signs off with thin margins: data transition 97.9 ps
   against 100, port register skew 46.6 ps against 50, and hold +4.0 ps at FF (run r35).
 - OpenSTA applies the SDC's clock transition limit to no pin, so the flow measures clock pins
@@ -213,12 +220,6 @@ Each is given in full in the closure notes, Known weaknesses.
 - A level's own routed rounds split clock loads over 57 ps after the tree was balanced, and the
   port register skew and the SRAM leads are not balanced again (the first stepping's first round
   split five in run r35).
-- Each routed round's incremental route stopped once on DRT-1231 at the same pin
-  (`fetch.queue_kind[2][0]$_DFFE_PP_/SE`) in run r35, and its retry costs about 25 minutes.
-- The compact derivative of the frozen RTL is built only through route repair (run r36), which
-  ended at setup -17.1 ps on one job-unit carry chain, with hold +2.5 ps and 12 clock pins over
-  57 ps left for its routed rounds. With the rows under its read pins kept free, two earlier trials
-  had ended global route at +1.2 and -1.9 ps (closure notes).
 - The frame stack's refills are never late with the walker as it is, so the bench never reaches
   the stack's own SRAM reads for a pop or close, a cancelled refill or a shared read. Those ran
   only in a scratch unit test, which is not kept.
