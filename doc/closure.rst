@@ -58,9 +58,18 @@ Layouts of the frozen RTL
   +7.8 ps at SS, hold +4.0 ps at FF and +30.4 ps at SS, data transition 97.9 ps, clock transition
   41.0 ps at TT, port register skew 46.6 ps and IR drop 1.10%. Its project checks pass (run record
   r35).
-- The second stepping on r35's first stepping and the compact (run r36) were still being built when
-  these notes were written. The compact's route repair ended at setup -17.1 ps on the job unit's
-  carry chain, for its routed rounds (run record r36).
+- On r35's first stepping alone, the views, the SRAM margins and the clock budget pass. The
+  top-timing check failed four input groups by 4.6 to 6.1 ps with release 1.1's view corrections;
+  measured without corrections, r35's views are up to 10 ps more optimistic than release 1.1's, and
+  each correction is now the larger of the two (integration notes, View corrections), with which
+  the check passes (run record r35).
+- The compact (run r36) ended its route repair at setup -17.1 ps on the job unit's carry chain. Its
+  first routed round split 12 clock loads and closed setup (+11.6 ps), its second split 9 more and
+  added 12 hold buffers, and its third found nothing; fill and GDS are built, and its sign-off had
+  not run when these notes were written (run record r36).
+- The second stepping on r35's first stepping was in its third round when these notes were written.
+  Its first round ended with 10 router markers, which its second round's route cleared; a route
+  clean-up stage now follows its last round (Second stepping, below).
 
 Release 1.1
 -----------
