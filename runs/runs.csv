@@ -46,5 +46,5 @@ r31,89e260b then 131223f (make synth; make -k -j2 eco compact; make signoff SIGN
 r32,8cc636e (make synth; make -k -j2 eco compact; make signoff SIGNOFF_ARGS=--release),4,in progress,,,,,,,,"release 1.2 run again from a clean clone beside the lock with an empty build folder on the machine found after r31: first stepping clock repair gave r31's outcome (wire 601531 um, 0 violations, route repair setup +9.1 hold +8.4 as r31); compact differs from r30 from global route on (wire 584290 um against 584125, route repair setup +13.3 hold +3.9) and two repeats of its clock repair gave two databases (two cells mirrored); rounds, fill, GDS, signoff --release and checks not yet run when recorded"
 r33,"b184674 (release 1.1 flow; make synth, make cts, then route, final and eco from r32's clock repair database)",4,final (first stepping),,,,,,,,"release 1.1's flow rebuilt beside r32: synthesis equal but for the clone path in src attributes; floorplan, taps, grid, placements and tree DEF equal r32's; its own clock repair gave a fourth outcome (r24's buffers, register FS); from r32's clock repair database global route DEF and guides, detailed route (601531 um), route repair, final DEF and netlists and the second stepping's Vt database equal the current flow's; second stepping rounds not yet compared when recorded"
 r34,"cab746f (function in the working copy; release run from a clean clone: make synth, make -k -j2 eco compact, the compact again with make compact from f1f55b3, then make steppings-signoff SIGNOFF_ARGS=""--release --record"")",4,cut off,66496,6.9,0.0,8.7,0,,,"frozen RTL of the frame refills, the out-of-order presence reload and the least recently used line buffer: bench 11 runs pass, coverage 99.6/98.4%, mutants 29/30 and 16/20, scalar 990 (lowest of three layouts); first stepping die 255.096 x 169.560 um, global route setup -5.9 hold +13.6, detailed route 613919 um 0 violations, route repair setup +6.9 hold +8.7; compact at density 0.66 ran to twice the wire length and failed its clock repair (DPL-0036), at 0.70 its global route ended at setup -367.4 ps on 500 m_axi_rdata port paths through hold buffers and it was stopped; second stepping rounds 1 to 3 routed clean; the steppings' sign-off was cut off in the first stepping's fill; superseded by r35 and r36 after a probe found the flow never judges clock pins against 60 ps"
-r35,"5d6f359 and 80c24a7, rounds at ecc6551 and 91026da (r34 clone: make gds, make level-signoff SIGNOFF_ARGS=""--release --record"", make level-checks eco-signoff)",4,sign-off,84672,7.8,0.0,4.0,0,0,11710,"first stepping of cab746f with branch-point buffers, tree wire repeaters, clock pins measured against 57 ps and routed rounds: placements equal r34; clock repair setup +7.3 hold +5.1; global route +0.5/+13.2 no overflow, 6 clock pins over 57 ps; detailed route 620301 um 0 violations; route repair +12.9/+7.1, 18 data pins over 100 ps, 5 clock pins over 57 ps; round 1 split 5 clock loads and 1 data load and buffered 3 port nets, 0 clock pins left; round 2 left 3 data pins behind an over-limit driver and routed no nets; rounds mended and run again from round 1; second run of the rounds: round 1 split 8 loads (5 clock) and buffered 3 port nets, rounds 2 and 3 found nothing (+7.8/+4.0); signoff --record then SIGNOFF PASS with --release (29 passed): setup +7.8 ps SS, hold +4.0 ps FF +30.4 SS, data slew 97.9 ps, clock slew 41.0 ps TT, port skew 46.6 ps, IR 0.91/1.10%, wire 620200 um; four-state, scan shift, figures (SLVT 6.80%, hold buffers 2.76%) and idle power 9.4% pass; second stepping and checks across levels not yet run when recorded"
-r36,"583fc7e (own clone sharing the heavy lock: make compact, make compact-signoff SIGNOFF_ARGS=""--release --record"")",4,route repair,,-17.1,-20.9,2.5,0,0,,"compact of cab746f with 16 rows under the read pins kept out of global placement; trials at global route +1.2 and -1.9 ps setup (r34 -367.4); floorplan to detailed placement from the trial by make; clock repair +11.2/+4.6, 11 clock pins over 57 ps by estimate; global route -16.8 ps (one job-unit carry chain) hold +8.8 ps no overflow, 27 clock pins over 57 ps by estimate; detailed route 589404 um 0 violations; route repair -17.1/+2.5, 3 data pins over 75 ps, 12 clock pins over 57 ps; rounds waiting for the heavy lock when recorded"
+r35,"5d6f359 and 80c24a7, rounds at ecc6551 and 91026da (r34 clone: make gds, make level-signoff SIGNOFF_ARGS=""--release --record"", make level-checks eco-signoff)",4,sign-off,84672,7.8,0.0,4.0,0,0,11710,"first stepping of cab746f with branch-point buffers, tree wire repeaters, clock pins measured against 57 ps and routed rounds: placements equal r34; clock repair setup +7.3 hold +5.1; global route +0.5/+13.2 no overflow, 6 clock pins over 57 ps; detailed route 620301 um 0 violations; route repair +12.9/+7.1, 18 data pins over 100 ps, 5 clock pins over 57 ps; round 1 split 5 clock loads and 1 data load and buffered 3 port nets, 0 clock pins left; round 2 left 3 data pins behind an over-limit driver and routed no nets; rounds mended and run again from round 1; second run of the rounds: round 1 split 8 loads (5 clock) and buffered 3 port nets, rounds 2 and 3 found nothing (+7.8/+4.0); signoff --record then SIGNOFF PASS with --release (29 passed): setup +7.8 ps SS, hold +4.0 ps FF +30.4 SS, data slew 97.9 ps, clock slew 41.0 ps TT, port skew 46.6 ps, IR 0.91/1.10%, wire 620200 um; four-state, scan shift, figures (SLVT 6.80%, hold buffers 2.76%) and idle power 9.4% pass; next session on the same build: views, margins (0 SRAM slacks at or below zero nominal and lead chains; 3 with SRAM models scaled, -45.3 ps at worst), clock budget 17.3 ps (20 allowed) pass; top-timing failed 4 groups with release 1.1 view corrections and passed with corrections raised to r35's measurement; second stepping: round 1 145 pins over 75 ps, 10 router markers left; round 2 61 pins, routed clean; round 3 22 pins, running when recorded; route clean-up stage added"
+r36,"583fc7e to route repair, rounds to GDS at 8cfbc28 (own clone sharing the heavy lock: make compact; then make LEVEL=cygnus_ser_compact level-signoff SIGNOFF_ARGS=--record)",4,GDS,,11.2,0.0,1.9,0,0,,"compact of cab746f with 16 rows under the read pins kept out of global placement; trials at global route +1.2 and -1.9 ps setup (r34 -367.4); floorplan to detailed placement from the trial by make; clock repair +11.2/+4.6, 11 clock pins over 57 ps by estimate; global route -16.8 ps (one job-unit carry chain) hold +8.8 ps no overflow, 27 clock pins over 57 ps by estimate; detailed route 589404 um 0 violations; route repair -17.1/+2.5, 3 data pins over 75 ps, 12 clock pins over 57 ps; rounds resumed in a new clone at 8cfbc28: round 1 split 12 clock loads, setup +11.6 hold +2.0, routed in 3 attempts (DRT-1231 twice); round 2 split 9 clock loads and added 12 hold buffers, +10.5/+2.0, 1 attempt; round 3 nothing left (+11.2/+1.9); fill and GDS built; record sign-off waiting for the heavy lock when recorded"
