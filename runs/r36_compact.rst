@@ -3,8 +3,9 @@ Run r36: the compact with room under its read pins
 
 Run r36 builds the compact derivative of the frozen RTL cab746f with the flow
 of commit 583fc7e, in a clone of its own whose build folder shares the
-steppings' heavy lock, by ``make compact`` and then ``make compact-signoff
-SIGNOFF_ARGS="--release --record"``.
+steppings' heavy lock, by ``make compact`` and then its sign-off, first with
+``--record`` in a run of its own (``signoff`` refuses ``--release`` with
+``--record``) and then as part of the release run.
 
 Cause
 -----
