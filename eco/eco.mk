@@ -12,6 +12,7 @@ ECO_ROUND_1 := $(ECO_BUILD)/8_eco_1.odb
 ECO_ROUND_2 := $(ECO_BUILD)/8_eco_2.odb
 ECO_REPAIR := $(ECO_BUILD)/8_repair.odb
 ECO_CLEAN := $(ECO_BUILD)/8_clean.odb
+ECO_SPLIT := $(ECO_BUILD)/8_split.odb
 ECO_FINAL := $(ECO_BUILD)/final/6_final.odb
 ECO_GDS := $(ECO_BUILD)/final/6_final.gds
 
@@ -34,8 +35,11 @@ $(ECO_BUILD)/stamps/eco_route_3: FORCE | $(ECO_ROUND_2)
 $(ECO_BUILD)/stamps/clean: FORCE | $(ECO_REPAIR)
 	$(call stamp,$(ECO_REPAIR) $(LOAD) eco/route_clean.tcl flow/scripts/route_layers.tcl eco/eco_access.tcl eco/detail_route.tcl)
 
-$(ECO_BUILD)/stamps/final: FORCE | $(ECO_CLEAN)
-	$(call stamp,$(ECO_CLEAN) $(LOAD) flow/scripts/finish.tcl)
+$(ECO_BUILD)/stamps/split: FORCE | $(ECO_CLEAN)
+	$(call stamp,$(ECO_CLEAN) $(LOAD) $(SDC) $(ECO_SDC) eco/load_split.tcl eco/route_clean.tcl flow/scripts/route_layers.tcl flow/scripts/clock_network.tcl eco/eco_access.tcl eco/pin_access.tcl eco/detail_route.tcl flow/scripts/view_extract.tcl)
+
+$(ECO_BUILD)/stamps/final: FORCE | $(ECO_SPLIT)
+	$(call stamp,$(ECO_SPLIT) $(LOAD) flow/scripts/finish.tcl)
 
 $(ECO_BUILD)/stamps/gds: FORCE | $(ECO_FINAL)
 	$(call stamp,$(ECO_FINAL))
@@ -80,8 +84,17 @@ $(ECO_CLEAN): $(ECO_BUILD)/stamps/clean
 	CLEAN_INPUT=$(ECO_REPAIR) CLEAN_OUTPUT=$@ CLEAN_REPORTS=$(ECO_BUILD)/reports/clean \
 	  $(HEAVY) $(OPENROAD) -log $(ECO_BUILD)/logs/8_clean.log eco/route_clean.tcl
 
+# Loads that the extraction of the cleaned database puts over the transition limit are split
+# (eco/load_split.tcl); with none, the database goes through unchanged.
+$(ECO_SPLIT): $(ECO_BUILD)/stamps/split
+	VIEW_ODB=$(ECO_CLEAN) VIEW_SPEF=$(ECO_BUILD)/reports/clean.spef \
+	  $(OPENROAD) -log $(ECO_BUILD)/logs/8_extract_clean.log flow/scripts/view_extract.tcl
+	SPLIT_INPUT=$(ECO_CLEAN) SPLIT_SPEF=$(ECO_BUILD)/reports/clean.spef SPLIT_SDC=eco/$(DESIGN)_eco_func.sdc \
+	  SPLIT_OUTPUT=$@ SPLIT_REPORTS=$(ECO_BUILD)/reports/split \
+	  $(HEAVY) $(OPENROAD) -log $(ECO_BUILD)/logs/8_split.log eco/load_split.tcl
+
 $(ECO_FINAL): $(ECO_BUILD)/stamps/final
-	FLOW_BUILD=$(ECO_BUILD) FINISH_INPUT=$(ECO_CLEAN) $(OPENROAD) -log $(ECO_BUILD)/logs/9_finish.log flow/scripts/finish.tcl
+	FLOW_BUILD=$(ECO_BUILD) FINISH_INPUT=$(ECO_SPLIT) $(OPENROAD) -log $(ECO_BUILD)/logs/9_finish.log flow/scripts/finish.tcl
 
 $(ECO_GDS): $(ECO_BUILD)/stamps/gds
 	$(call stream_gds,$(ECO_BUILD))
