@@ -416,12 +416,16 @@ and r25, the two steppings within 0.2 ps of each other except the job
 inputs' setup, 28.7 ps against 22.1 ps). On run r35's first stepping of RTL
 cab746f they gave up to 38.7 ps more setup slack and 56.8 ps more hold slack
 at SS, and 24.6 and 31.5 ps at FF, and the release 1.1 corrections left four
-input groups 4.6 to 6.1 ps more optimistic than the block. A top that times
+input groups 4.6 to 6.1 ps more optimistic than the block. On the second
+stepping of RTL cab746f (run r37, measured before its load split stage, which
+changed one input's hold buffer chain) every group's difference was
+within 0.2 ps of the first stepping's, and the job inputs' setup at FF, at
+22.1 ps against 21.9 ps, takes its correction from 25 to 26 ps. A top that times
 the block from its views must therefore tighten each group's budgets by the
 correction below: add the setup correction to the ``-max`` delay and take the
 hold correction from the ``-min`` delay, for inputs and outputs alike. Each
-correction is the largest difference seen in runs r24, r25 and r35, rounded
-up, plus 3 ps; the second stepping of RTL cab746f was not yet measured. ``make top-timing`` applies
+correction is the largest difference seen in runs r24, r25, r35 and r37,
+rounded up, plus 3 ps. ``make top-timing`` applies
 them (``checks/top/view_corrections.tcl``) and holds the corrected top to
 the routed block.
 
@@ -446,7 +450,7 @@ the routed block.
    * - ``job_*``, ``cpl_*`` inputs
      - 41 ps
      - 32 ps
-     - 25 ps
+     - 26 ps
      - 21 ps
    * - ``job_*``, ``cpl_*`` outputs
      - 42 ps
