@@ -899,7 +899,16 @@ net of ``job_data[33]`` at 110.2 ps, because its hold buffer stood 15 um up
 the crowded west edge. The second stepping starts from the last round and
 keeps its tree. After its own last round, the second stepping routes again
 the nets of any marker that the router left in the database
-(``eco/route_clean.tcl``), and stops if one remains.
+(``eco/route_clean.tcl``), and stops if one remains. Its last stage
+(``eco/load_split.tcl``) judges the cleaned database by its own extraction
+alone: on each net with a pin over 75 ps, the loads over the limit, with
+those of the same net within 10 ps under it, move to one new buffer, halfway
+along the wire for a single load and at the loads' centre for several. Only
+the new buffers are legalized, only the nets that they join are routed
+again, and the stage stops if the router leaves a marker. The rounds cannot
+take that place, because they list the loads to split after
+``repair_design``, which estimates every net that it touched again from
+placement.
 
 The compact derivative
 ----------------------
