@@ -184,7 +184,7 @@ that CI runs.
    * - ``make sources``
      - Writes the IR feed points from the final M7 straps and fails if they changed
    * - ``make eco``
-     - The second stepping: Vt swaps on a copy of the routed database with the second stepping's constraints, three rounds of buffering and incremental route where misses are left, the route clean-up of the router's markers left, fill and GDS
+     - The second stepping: Vt swaps on a copy of the routed database with the second stepping's constraints, three rounds of buffering and incremental route where misses are left, the route clean-up of the router's markers left, the load split by extraction, fill and GDS
    * - ``make eco-changes``
      - Added and moved instances of the second stepping against the base (at most 2% and 5%)
    * - ``make eco-signoff``
@@ -265,6 +265,18 @@ they name again with 30 iterations, and fails if the output still holds one; wit
 copies the database through. Its marker check was seen to fail on that round's database and to
 pass on the compact's first round and the first stepping's last. The levels' own rounds have no
 such stage; their markers are judged by ``signoff``'s routing check.
+
+The rounds list the loads to split after ``repair_design``, which estimates every net that it
+touched again from placement. On the second stepping of RTL cab746f a BUFx10 at (54, 55) um drove
+18 loads, 15 of them 22 to 31 um to its west: each fresh extraction put 8 of them over 75 ps, and
+no round split them. Its ``--record`` sign-off failed data transition only, with 11 pins over 75 ps
+at SS (79.8 ps at worst), and so did the flow's extraction of the cleaned database. The last
+stage of the second stepping (``eco/load_split.tcl``) therefore judges that database by its
+extraction alone (the plan, Repair margins). In run r37 it moved 15 loads of that net and the two
+single loads behind hold buffers on ``job_data[127]`` to three new buffers, routed the six nets
+that they join in two attempts (the first stopped on DRT-1231 at
+``fetch.queue_kind[2][0]$_DFFE_PP_/SE``), and left no marker; the flow's extraction of its output
+then put no pin over 75 ps (272 over 72 ps).
 
 Project checks
 --------------
