@@ -7,12 +7,16 @@
 # over 75 ps at SS (up to 79.8 ps) were loads of one net: a BUFx10 at (54, 55) um driving 18 loads,
 # 15 of them 22 to 31 um to its west, and the three rounds had not split it.
 #
-# This stage judges by the extraction of its input alone (SPLIT_SPEF, made in a session of its own),
-# before any estimate, with nothing else repaired. On each net that has a pin over the limit, the
-# loads over the limit, with those of the same net within split_band (10 ps) under it, move to one new
-# buffer: halfway along the wire for a single load, at the loads' centre for several. Only the new
-# buffers are legalized, only the nets they join are routed again, and the output must hold no router
-# marker. With no pin over the limit the input goes through as it is.
+# This stage judges the loads by the extraction of its input alone (SPLIT_SPEF, made in a session
+# of its own), before any estimate, with nothing else repaired. On each net that has a pin over the
+# limit, the loads over the limit, with those of the same net within split_band (10 ps) under it,
+# move to one new cell at their centre (halfway along the wire for a single load): a clone of the
+# driver, fed from the driver's input net, where the driver is a buffer that keeps loads of its
+# own; otherwise a buffer in series. Setup is compared on the placement estimate before and after,
+# and a split that loses setup stops the stage. Only the new cells are legalized, only the
+# nets that they join or that lost loads are routed again, and the output must hold no router
+# marker. With no pin over the limit the input goes through as it is. SPLIT_PLAN_ONLY stops the
+# stage after the setup comparison, with nothing written.
 set flow_corners {SS}
 source flow/scripts/load.tcl
 source eco/eco_access.tcl
@@ -35,6 +39,12 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set ::clock_tree_built 1
 read_sdc $::env(SPLIT_SDC)
+# Setup is judged on the placement estimate before and after the edits (see SETUP below), and the
+# loads' transitions on the extraction, which is read over the estimate.
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+set setup_before [expr {[sta::worst_slack_cmd max] * 1e12}]
 read_spef $::env(SPLIT_SPEF)
 set_dont_use $dont_use
 unset_case_analysis [get_ports {scan_en test_mode}]
@@ -100,6 +110,11 @@ foreach name $over {
 source flow/scripts/route_layers.tcl
 global_route -start_incremental
 set added {}
+set clone_count 0
+set edited_nets {}
+# Each net's plan first; the buffers in series go in before the clones, because insert_buffer
+# refuses to run once the database has been edited behind the estimator (EST-0104).
+set plans {}
 dict for {db_name net} $nets {
   set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
   set drivers [concat $drivers [get_ports -quiet -of_objects $net -filter "direction == input"]]
@@ -130,21 +145,98 @@ dict for {db_name net} $nets {
     }
     set location [list [expr {$sx / [llength $loads]}] [expr {$sy / [llength $loads]}]]
   }
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] 1
+  set driver_cell [get_cells -quiet -of_objects $driver]
+  set driver_inst [expr {$driver_cell eq "" ? "NULL" : [sta::sta_to_db_inst $driver_cell]}]
+  set driver_inputs {}
+  if {$driver_inst ne "NULL"} {
+    set driver_inputs [lmap iterm [$driver_inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
   }
-  insert_buffer -buffer_cell $split_cell -net [get_full_name $net] -load_pins $loads \
-    -location $location -buffer_name eco_load_split -net_name eco_load_split_net
-  foreach inst [$block getInsts] {
-    if {![dict exists $before [$inst getName]]} {
-      lappend added $inst
-    }
+  set all_loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  set kind series
+  if {$driver_inst ne "NULL" && [get_property [get_lib_cells -of_objects $driver_cell] is_buffer]
+      && [llength $driver_inputs] == 1 && [llength $loads] < [llength $all_loads]} {
+    set kind clone
   }
-  puts [format "load split: net %s (driver %s): %d loads moved to a buffer at %.2f %.2f: %s" $db_name \
-    [get_full_name $driver] [llength $loads] {*}$location [join [lmap pin $loads {get_full_name $pin}] {, }]]
+  lappend plans [list $kind $db_name $net $driver $driver_inst $driver_inputs $loads $location]
 }
-puts "load split: [llength $added] buffers added"
+foreach kind {series clone} {
+  foreach plan $plans {
+    lassign $plan plan_kind db_name net driver driver_inst driver_inputs loads location
+    if {$plan_kind ne $kind} {
+      continue
+    }
+    if {$kind eq "clone"} {
+      # A buffer that keeps loads near it is cloned: the copy, fed from the buffer's own input net,
+      # drives the far loads from their centre. A buffer in series there cost the second stepping
+      # of run r37 a whole stage on its worst path, and sign-off found setup at -24.7 ps.
+      incr clone_count
+      set master [$driver_inst getMaster]
+      set clone [odb::dbInst_create $block $master eco_load_clone_$clone_count]
+      set clone_net [odb::dbNet_create $block eco_load_clone_net_$clone_count]
+      set input_net [[lindex $driver_inputs 0] getNet]
+      set clone_input {}
+      set clone_output {}
+      foreach iterm [$clone getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend clone_input $iterm
+        } elseif {[$iterm isOutputSignal]} {
+          lappend clone_output $iterm
+        }
+      }
+      if {[llength $clone_input] != 1 || [llength $clone_output] != 1} {
+        error "load split: cannot clone [$driver_inst getName] ([$master getName])"
+      }
+      [lindex $clone_input 0] connect $input_net
+      [lindex $clone_output 0] connect $clone_net
+      foreach pin $loads {
+        set iterm [sta::sta_to_db_pin $pin]
+        $iterm disconnect
+        $iterm connect $clone_net
+      }
+      $clone setLocation [expr {round([lindex $location 0] * $dbu)}] [expr {round([lindex $location 1] * $dbu)}]
+      $clone setPlacementStatus PLACED
+      lappend added $clone
+      foreach changed_net [list $input_net [sta::sta_to_db_net $net] $clone_net] {
+        dict set edited_nets [$changed_net getName] $changed_net
+      }
+      set how "a clone of [$driver_inst getName] ([$master getName])"
+    } else {
+      set before [dict create]
+      foreach inst [$block getInsts] {
+        dict set before [$inst getName] 1
+      }
+      insert_buffer -buffer_cell $split_cell -net [get_full_name $net] -load_pins $loads \
+        -location $location -buffer_name eco_load_split -net_name eco_load_split_net
+      foreach inst [$block getInsts] {
+        if {![dict exists $before [$inst getName]]} {
+          lappend added $inst
+        }
+      }
+      set how "a $split_cell in series"
+    }
+    puts [format "load split: net %s (driver %s): %d loads moved to %s at %.2f %.2f: %s" $db_name \
+      [get_full_name $driver] [llength $loads] $how {*}$location [join [lmap pin $loads {get_full_name $pin}] {, }]]
+  }
+}
+puts "load split: [llength $added] cells added, $clone_count of them clones"
+
+# SETUP
+# The edited nets have no extraction, and the timer keeps the old one of a net that lost loads, so
+# setup is judged on the placement estimate of every net, against the same estimate before the
+# edits. A split that loses more than 5 ps of it, or leaves it negative and worse than before,
+# stops here, ahead of the route. With a buffer in series on the net above, this estimate read
+# -9.5 ps against +19.7 ps before (sign-off, on the extraction: -24.7 ps).
+estimate_parasitics -placement
+set setup_after [expr {[sta::worst_slack_cmd max] * 1e12}]
+puts [format "load split: worst setup on the placement estimate %.1f ps before, %.1f ps after" $setup_before $setup_after]
+report_checks -path_delay max -digits 1 > $split_reports/setup_after.rpt
+if {$setup_after < $setup_before - 5.0 || ($setup_after < 0.0 && $setup_after < $setup_before)} {
+  error [format "load split: setup %.1f ps after the split, %.1f ps before (see %s)" $setup_after $setup_before $split_reports/setup_after.rpt]
+}
+if {[info exists ::env(SPLIT_PLAN_ONLY)]} {
+  puts "load split: SPLIT_PLAN_ONLY is set, nothing written"
+  exit 0
+}
 
 # LEGALIZATION
 # Every cell but the new buffers is locked, so that nothing else moves.
@@ -170,8 +262,8 @@ set blocked [blocked_pins $access_odb $split_reports/access.txt]
 file delete $access_odb
 puts "load split: [llength $blocked] pins without an access point: [join $blocked {, }]"
 
-# CHANGED NETS: every net that a new buffer joins, and those of the blocked pins.
-set changed {}
+# CHANGED NETS: every net that a new cell joins or that lost loads, and those of the blocked pins.
+set changed $edited_nets
 foreach inst $added {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
