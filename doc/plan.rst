@@ -902,10 +902,14 @@ the nets of any marker that the router left in the database
 (``eco/route_clean.tcl``), and stops if one remains. Its last stage
 (``eco/load_split.tcl``) judges the cleaned database by its own extraction
 alone: on each net with a pin over 75 ps, the loads over the limit, with
-those of the same net within 10 ps under it, move to one new buffer, halfway
-along the wire for a single load and at the loads' centre for several. Only
-the new buffers are legalized, only the nets that they join are routed
-again, and the stage stops if the router leaves a marker. The rounds cannot
+those of the same net within 10 ps under it, move to one new cell at their
+centre (halfway along the wire for a single load). Where the driver is a
+buffer that keeps loads near it, the new cell is a copy of it fed from the
+buffer's own input net, so that the far loads gain no stage; otherwise it is
+a buffer in series. Setup is compared on the placement estimate before and
+after, and the stage stops ahead of the route if it loses more than 5 ps.
+Only the new cells are legalized, only the nets that they join or that lost
+loads are routed again, and the stage stops if the router leaves a marker. The rounds cannot
 take that place, because they list the loads to split after
 ``repair_design``, which estimates every net that it touched again from
 placement.
