@@ -41,6 +41,10 @@ ROUTE_REPAIR := $(BUILD)/8_repair.odb
 # and buffers port nets in three routed rounds, as the second stepping's rounds do (see ROUTED ROUNDS
 # below). The second stepping starts from the first stepping's last round.
 FINISH_INPUT := $(BUILD)/8_round_3.odb
+# The compact ends with a port margin stage after its rounds (see PORT MARGIN below).
+ifeq ($(LEVEL),$(COMPACT))
+FINISH_INPUT := $(BUILD)/8_margin.odb
+endif
 FINAL := $(BUILD)/final/6_final.odb
 GDS := $(BUILD)/final/6_final.gds
 
@@ -227,6 +231,25 @@ $(BUILD)/8_round_2.odb $(BUILD)/8_round_3.odb: $(BUILD)/8_round_%.odb: $(BUILD)/
 	ECO_ROUTE_INPUT=$$before.odb ECO_ROUTE_SPEF=$$before.spef ECO_ROUTE_SDC=$(firstword $(SDC)) \
 	  ROUND_OWN_TREE=1 ECO_ROUTE_OUTPUT=$@ ECO_ROUTE_REPORTS=$(BUILD)/reports/round_$* \
 	  $(HEAVY) $(OPENROAD) -log $(BUILD)/logs/8_round_$*.log eco/eco_route.tcl
+
+# PORT MARGIN
+# The compact's port paths under 10 ps of setup at SS take faster Vt cells of the same size on its
+# last round, by a fresh extraction of that round (flow/scripts/port_margin.tcl). Its view
+# corrections add 3 ps to what its own database shows, and in release run r37 its scan_out group
+# kept 2.6 ps in the block, so the top read -0.6 ps. The steppings' fixed corrections were met
+# with 10.1 ps in that run, and their layouts have no such stage.
+PORT_MARGIN_PS := 10
+$(BUILD)/stamps/port_margin: FORCE | $(BUILD)/8_round_3.odb
+	$(call stamp,$(BUILD)/8_round_3.odb $(LOAD) $(SDC_FILES) flow/scripts/view_extract.tcl flow/scripts/port_margin.tcl flow/scripts/clock_network.tcl,$(PORT_MARGIN_PS))
+
+$(BUILD)/8_margin.odb: $(BUILD)/stamps/port_margin
+	VIEW_ODB=$(BUILD)/8_round_3.odb VIEW_SPEF=$(BUILD)/8_round_3.spef \
+	  $(OPENROAD) -log $(BUILD)/logs/8_extract_margin.log flow/scripts/view_extract.tcl
+	@mkdir -p $(BUILD)/reports/port_margin
+	awk $(inline_sdc) $(firstword $(SDC)) > $(BUILD)/reports/port_margin/func.sdc
+	PORT_MARGIN_INPUT=$(BUILD)/8_round_3.odb PORT_MARGIN_SPEF=$(BUILD)/8_round_3.spef \
+	  PORT_MARGIN_SDC=$(BUILD)/reports/port_margin/func.sdc PORT_MARGIN_OUTPUT=$@ PORT_MARGIN_REPORTS=$(BUILD)/reports/port_margin \
+	  PORT_MARGIN_PS=$(PORT_MARGIN_PS) $(OPENROAD) -log $(BUILD)/logs/8_port_margin.log flow/scripts/port_margin.tcl
 
 # The compact's layout targets: make compact builds it to GDS, make compact-STAGE runs a stage.
 .PHONY: compact
