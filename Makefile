@@ -233,11 +233,11 @@ $(BUILD)/8_round_2.odb $(BUILD)/8_round_3.odb: $(BUILD)/8_round_%.odb: $(BUILD)/
 	  $(HEAVY) $(OPENROAD) -log $(BUILD)/logs/8_round_$*.log eco/eco_route.tcl
 
 # PORT MARGIN
-# The compact's port paths under 10 ps of setup at SS take faster Vt cells of the same size on its
-# last round, by a fresh extraction of that round (flow/scripts/port_margin.tcl). Its view
-# corrections add 3 ps to what its own database shows, and in release run r37 its scan_out group
-# kept 2.6 ps in the block, so the top read -0.6 ps. The steppings' fixed corrections were met
-# with 10.1 ps in that run, and their layouts have no such stage.
+# The compact's port paths under 10 ps of setup at SS, counted from the mean register arrival as a
+# top counts them, take faster Vt cells of the same size on its last round, by a fresh extraction of
+# that round (flow/scripts/port_margin.tcl; the plan, Port margin). Its view corrections add 3 ps to
+# its own database's optimism, so each port group needs more than that in the block. The steppings
+# have fixed corrections and no such stage.
 PORT_MARGIN_PS := 10
 $(BUILD)/stamps/port_margin: FORCE | $(BUILD)/8_round_3.odb
 	$(call stamp,$(BUILD)/8_round_3.odb $(LOAD) $(SDC_FILES) flow/scripts/view_extract.tcl flow/scripts/port_margin.tcl flow/scripts/clock_network.tcl,$(PORT_MARGIN_PS))

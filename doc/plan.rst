@@ -1253,3 +1253,22 @@ repairs with the margins that the first stepping kept for its ECO:
 After detailed routing, the route repair swaps Vt and the three routed
 rounds follow on the compact's own route, as in the first stepping
 (Repair margins).
+
+Port margin
+~~~~~~~~~~~
+
+A top times each level through its views with the port budgets counted
+from the mean register arrival, and the views' corrections are the largest
+optimism seen against the routed block plus 3 ps (the integration notes,
+View corrections). The compact's corrections are measured on its own
+database, so each of its port groups needs more than those 3 ps of setup in
+the block, counted from the mean. Its own constraints count the budgets
+from a register near the mean, which can lie tens of picoseconds from it,
+so the repairs cannot see that margin. After the third round, a port margin
+stage (``flow/scripts/port_margin.tcl``) times the port paths as the
+top-timing check times the block and gives every data cell of a port path
+under 10 ps of setup at SS the next faster Vt of the same size. The
+flavours share one layout, so no wire changes. The stage stops if a port
+path stays under 10 ps, if the worst setup or hold slack at SS or the
+registers' worst hold slack at FF falls, or if a pin goes over the
+transition limit.
