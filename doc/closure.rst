@@ -36,6 +36,16 @@ the design review's cases 28 to 37 give the faults found in it.
 - After the route repair's Vt swaps the compact runs the second stepping's buffering and
   incremental route in three rounds on its own database, and its input port nets are held through
   every repair so that each port drives its port buffer alone (``make port-buffers``).
+- The compact's view corrections are its own database's measurement plus 3 ps, so each of its port
+  groups needs more than about 3 ps of setup in the block, counted as the top counts it, from the
+  mean register arrival. The block's constraints count the same budgets from a register near the
+  mean, and on r36's layout they gave ``scan_out[2]`` 26.4 ps where the top's count gave 2.6 ps, so
+  no stage saw it and the top read -0.6 ps (release run r37). A port margin stage after the rounds
+  (``flow/scripts/port_margin.tcl``) therefore times the port paths as ``make top-timing`` times
+  the block and moves each data cell of a port path under 10 ps at SS to the next faster Vt of the
+  same size, which moves no pin or wire. On r36's layout it moved the ten LVT buffers of that path
+  to SLVT, and no port path was left under 10 ps (run record r38). The steppings' port groups kept
+  10.1 ps at least in the block in r37, and their layouts have no such stage.
 - Run r30 built the mended tree. Its first routed round split one clock load and buffered one
   data net, rounds 2 and 3 found nothing left, and ``signoff`` gave SIGNOFF PASS with setup
   +15.5 ps at SS, hold +3.8 ps at FF and +29.7 ps at SS with 10 ps of uncertainty, data transition
@@ -65,11 +75,17 @@ Layouts of the frozen RTL
   the check passes (run record r35).
 - The compact (run r36) ended its route repair at setup -17.1 ps on the job unit's carry chain. Its
   first routed round split 12 clock loads and closed setup (+11.6 ps), its second split 9 more and
-  added 12 hold buffers, and its third found nothing; fill and GDS are built, and its sign-off had
-  not run when these notes were written (run record r36).
-- The second stepping on r35's first stepping was in its third round when these notes were written.
-  Its first round ended with 10 router markers, which its second round's route cleared; a route
-  clean-up stage now follows its last round (Second stepping, below).
+  added 12 hold buffers, and its third found nothing (run record r36). In release run r37 it gave
+  SIGNOFF PASS under ``--release``, but ``make top-timing`` failed its ``scan_out`` setup group at
+  SS: -0.6 ps at the top on its views against +2.6 ps in the routed block. A port margin stage now
+  follows its rounds (Compact derivative, above), and run r38 signed it off again with it.
+- The second stepping on r35's first stepping ended its first round with 10 router markers, which
+  its second round's route cleared, and its third round routed clean; a route clean-up stage and a
+  load split by extraction now follow its last round (Second stepping, below). With the split's
+  first form, a buffer in series, it failed setup by 24.7 ps in release run r37; with a clone of
+  the driver it gave SIGNOFF PASS under ``--release`` (run record r37).
+- Release run r38, ``make signoff SIGNOFF_ARGS=--release`` at commit a9520bc, signed the three
+  levels off together and ran every check across them (run record r38).
 
 Release 1.1
 -----------
@@ -166,7 +182,7 @@ that CI runs.
    * - ``make early``
      - ``signoff run --early`` on the placed database
    * - ``make compact``, ``make compact-STAGE``
-     - The compact derivative to GDS in ``build/cygnus_ser_compact``, or one of its stages (``make compact-place``); the same as ``make LEVEL=cygnus_ser_compact gds`` or ``STAGE``. Its flow adds three rounds of buffering and incremental route after the route repair
+     - The compact derivative to GDS in ``build/cygnus_ser_compact``, or one of its stages (``make compact-place``); the same as ``make LEVEL=cygnus_ser_compact gds`` or ``STAGE``. Its flow adds three rounds of buffering and incremental route after the route repair, then the port margin stage (Vt swaps on port paths under 10 ps of setup at SS, counted from the mean register arrival)
    * - ``make compact-ci``
      - ``ci-flow`` and ``early`` on the compact (in ``make ci``)
    * - ``make trial-route``
@@ -272,11 +288,16 @@ touched again from placement. On the second stepping of RTL cab746f a BUFx10 at 
 no round split them. Its ``--record`` sign-off failed data transition only, with 11 pins over 75 ps
 at SS (79.8 ps at worst), and so did the flow's extraction of the cleaned database. The last
 stage of the second stepping (``eco/load_split.tcl``) therefore judges that database by its
-extraction alone (the plan, Repair margins). In run r37 it moved 15 loads of that net and the two
-single loads behind hold buffers on ``job_data[127]`` to three new buffers, routed the six nets
-that they join in two attempts (the first stopped on DRT-1231 at
-``fetch.queue_kind[2][0]$_DFFE_PP_/SE``), and left no marker; the flow's extraction of its output
-then put no pin over 75 ps (272 over 72 ps).
+extraction alone (the plan, Repair margins). Its first form put one buffer in series before the 15
+far loads of that net, and the second stepping then failed setup by 24.7 ps at SS through it
+(release run r37). The stage now copies a buffer driver that keeps loads near it to the far loads'
+centre, fed from the driver's own input net, so that they gain no stage, and it stops if the worst
+setup on the placement estimate falls by more than 5 ps or below zero (19.7 ps before, -9.5 ps
+after the series buffer; 20.6 ps after the copy). In run r37 the copy, a BUFx10 at (28.4, 58.0) um,
+took the 15 loads, and the two single loads behind hold buffers on ``job_data[127]`` each took a
+buffer in series; the seven nets were routed in two attempts (the first stopped on DRT-1231 at
+``fetch.queue_kind[2][0]$_DFFE_PP_/SE``), no marker was left, and the second stepping gave SIGNOFF
+PASS under ``--release`` with setup +10.5 ps and data transition 74.99 ps at SS.
 
 Project checks
 --------------
@@ -316,6 +337,10 @@ constants in ``checks/sram_margins.py`` are the kit's Liberty table points.
      - a budget 100 ps too large (-53.1 ps), the second stepping's SS view in the first stepping's folder (insertion off by 0.15 ps), the views without their corrections (every group optimistic), and earlier a missing Liberty view and constraints without the register port's budgets; for the compact, the first stepping's SS view in its folder (insertion 259.80 / 421.87 ps against 255.69 / 391.48 ps)
    * - ``make eco-route-test`` (``tests/eco_route/route_retry.tcl``)
      - the route retry allowed one attempt, a cell whose input is covered by obstructions (listed without an access point), a retry that goes on from the failed session's state, port nets left unbuffered, and the earlier capture of the over-limit report
+   * - The second stepping's load split (``eco/load_split.tcl``, its setup guard and marker check)
+     - the split with a buffer in series before the far loads of ``net24759`` (setup on the placement estimate 19.7 ps before, -9.5 ps after; stopped before its route)
+   * - The compact's port margin stage (``flow/scripts/port_margin.tcl``)
+     - a margin of 400 ps, which no Vt swap can reach (1,508 port paths left after 6,609 swaps; no database written). Its hold, setup and transition guards were not seen to fail, since no swap in either trial lowered them
 
 RTL freeze
 ----------
@@ -343,8 +368,9 @@ for two defects found after release 1.1:
   the old RTL). The change was reviewed as the design review describes.
 
 Bench, coverage and mutants ran again on the frozen RTL in the working copy (run r34). Its
-layouts were built in release run r34 and again in runs r35 (first stepping) and r36 (compact)
-with the mended flow, and equivalence runs with their sign-off. The floorplan stage sizes the core from the
+layouts were built in release run r34 and again in runs r35 (first stepping), r36 (compact) and
+r37 (second stepping) with the mended flow, and release runs r37 and r38 signed them off, with
+equivalence in each sign-off. The floorplan stage sizes the core from the
 netlist, so the first stepping's core and die grew by 1.728 um in width.
 
 .. list-table::
@@ -382,33 +408,22 @@ checks or by reasoning, and are not fixed.
   far apart the two extractions lie was not measured. Run r34's first stepping reached its route
   repair with 15 clock pins over 60 ps at SS (80.4 ps at worst) before the measure existed, and
   was never signed off.
-- The compact derivative signed off with thin margins on release 1.1's RTL: hold +3.8 ps at FF and
-  data transition 74.9 ps against 75 ps (run r30). On the frozen RTL it is built only through
-  global route. Its timing-driven placement at 0.66 ran to 0.099 overflow at twice the wire length,
-  and its clock repair failed to legalize. At 0.70 its global route's repairs ended at setup
-  +5.3 ps, but the stage's final legalization and incremental reroute left 500 paths from
-  ``m_axi_rdata`` ports at up to -367.4 ps (TNS -40,855 ps). Each runs from its port buffer through
-  two to five hold buffers, which the stream banks need because their clock comes about 53 ps after
-  the port's reference at FF, into the line and stream banks. The rows under the read pins were 86
-  to 100% full after clock repair, the stage's legalizations moved 475 of the 1,307 hold buffers on
-  those nets more than 10 um along them, and the router took 413 nets more than 30 um round the full
-  band (measured on run r34's databases). The compact now keeps 16 rows under the read pins out of global placement
-  (the plan, Pins). A trial of it in the working copy, from the floorplan through global route,
-  ended that stage at setup +1.2 ps and hold +8.3 ps with no overflow. No hold buffer of the read
-  data moved more than 6 um through global route, and the worst path from ``m_axi_rdata`` read
-  +153.1 ps on a fresh route of the database. A repeat by ``make`` gave equal databases through the
-  clock tree, but its clock repair gave another database, and its global route ended at setup
-  -1.9 ps on one walker path (``walker.read_bank[0]`` to ``walker.d_bad``) and hold +7.7 ps, with
-  eleven data pins at up to 76.4 ps. In both, eleven clock buffer inputs of the ungated registers'
-  tree read 76 to 88 ps, which the routed rounds must split (run r30 split one such load). The
-  detailed route, the rounds and the sign-off of that floorplan have not run.
+- The compact derivative of the frozen RTL signs off with thin margins: hold +1.9 ps at FF and
+  data transition 74.2 ps against 75 ps (release run r37). Its global route of r36 needed 16 rows
+  under the read pins kept free to close the read data, whose chains of two to five hold buffers
+  the stage's legalizations had pushed along full rows in run r34 (-367.4 ps on 500
+  ``m_axi_rdata`` paths; the plan, Pins). Its route repair ended at setup -17.1 ps, which its
+  rounds closed by splitting 21 clock loads after the tree was balanced (run r36).
 - The compact's timing-driven global placement diverges in its last pass and reverts to an
   iteration at 0.18 to 0.21 overflow in every setting tried that keeps its repair, and detailed
   placement legalizes from there (design review, case 34).
 - The compact's view corrections are measured on its own database by the method that gave the
   fixed corrections of the two steppings, so the top-timing check that the views are not more
   optimistic than the block by over 1 ps holds for the compact by construction, and only the
-  check for negative slack at the top tests its views.
+  check for negative slack at the top tests its views. Its port margin stage holds 10 ps of port
+  setup at SS by the flow's extraction, which the 3 ps of the corrections' allowance and the
+  difference between extractions must fit; the steppings have no such stage, and their least port
+  group kept 10.1 ps in the block in run r37.
 - The floorplan check's input reach is the distance from a pin to the nearest row, and the rows
   reach within 0.54 um of every edge, so it passes at any limit above 1 um. The 40 um reach of the
   compact's port nets is shown by ``make port-buffers`` on the final database instead.
@@ -416,8 +431,9 @@ checks or by reasoning, and are not fixed.
   the first stepping's run r35 five in its first round), which moves that branch's arrival after
   the tree was balanced. The round's hold and setup repair and the sign-off judge the result, but
   the port register skew and the SRAM leads are not balanced again.
-- Since the flow became level-aware, the first stepping was rebuilt through global route only (its
-  DEF and route guides equal r28's) and the second stepping not at all.
+- The second stepping signs off with its data transition at 74.99 ps against 75 ps
+  (``place21345/A`` at SS, run r37), and its load split judges the nets by the flow's extraction
+  against 75 ps with no margin of its own; 272 pins stay over 72 ps after it.
 
 - Adding buffers after detailed route is slow: each incremental route of the second stepping takes
   about 40 minutes and 30 to 32 GB, because the router's first pass walks the whole die however few
@@ -434,21 +450,23 @@ checks or by reasoning, and are not fixed.
   (``sta::with_output_to_variable`` runs only its first argument), so the load splitting looked at
   the worst pin of each round only. The second steppings of r20 and r23 were signed off as built,
   and r25 is the first built with the fixed report.
-- The second stepping has been signed off with the current ECO scripts from one outcome of the
-  first stepping, r24's (run r25). From r23's outcome it was signed off with release 1.0's ECO
-  scripts (runs r20 and r23), and run r27, which builds it from that outcome with the current
-  scripts, was cut by the end of the session in its second round.
-- The SRAM clock lead, a construction aim of the tree, is 55.9 to 102.9 ps in r28 (54 to 103 ps in r24; 3 of 16 SRAMs within
-  the aim of 40 to 60 ps) after the routed repair's Vt trim. The taps are chosen at the clock tree, and
+- The second stepping of the frozen RTL is signed off from one outcome of the first stepping's
+  clock repair, run r35's. On release 1.1's RTL it was signed off from r24's outcome with the
+  scripts of that time (run r25) and from r23's with release 1.0's (runs r20 and r23).
+- The SRAM clock lead, a construction aim of the tree, is 49.5 to 79.2 ps on the first stepping of
+  the frozen RTL and 51.5 to 90.2 ps on its compact, 4 of 16 SRAMs within the aim of 40 to 60 ps on
+  each (``make figures``, release run r37; release 1.1's r28: 55.9 to 102.9 ps, 3 of 16), after the
+  routed repair's Vt trim. The taps are chosen at the clock tree, and
   the registers' arrivals grow more than the taps' through repair and routing, and the chains'
   BUFx12f have no slower Vt left. Attempts: taps from a fitted estimate at the clock tree (r15),
   taps rebuilt in a loop (r16, did not converge), a Vt trim of the chains on the routed database
   (r18), and taps chosen again after global route (r19, which crashed the router's incremental
   update or left the parasitics inconsistent, EST-0104). What the lead protects holds: every SRAM
   pin keeps positive slack with the chains derated 5% either way (``make margins``).
-- The mean ``core_clk`` insertion at SS, the tree's other construction aim, is 392.9 ps by
-  ``make figures`` (365.8 ps by ``signoff``) in r28, as in r19 and r23, against about 300 ps (r24:
-  391.9 and 364.9 ps). Run r20 traced it: the root stands
+- The mean ``core_clk`` insertion at SS, the tree's other construction aim, is 423.3 ps by
+  ``make figures`` (395.1 ps by ``signoff``) on the first stepping of the frozen RTL, whose tree
+  takes branch-point buffers and a trunk repeater, and 365.8 ps on its compact (release run r37),
+  against about 300 ps; release 1.1's r28 gave 392.9 ps (365.8 ps by ``signoff``). Run r20 traced it: the root stands
   at the centre of its sinks, 154 um from the clock pin on the south edge, and the trunk between
   them, with three BUFx6f repeaters from the tree builder's net repair, takes 162 ps before the
   root. A trunk of one BUFx12f halfway took 25 ps off at the tree stage (run r21), because each
@@ -517,16 +535,20 @@ checks or by reasoning, and are not fixed.
 - The kit's SRAM models are one typical view, so every figure on a path into or out of an SRAM,
   the load window's power and the IR drop are estimates. With the SRAMs' delays and checks scaled
   to the corner as the kit's own cells scale (``make margins``), read data misses setup at SS from
-  ``frames.high_ram.macro`` (-30.4 ps) and from seven descriptor banks (-19.4 to -63.6 ps), in
-  both steppings of r28 (r24 and r25: -28.0 ps and -16.1 to -58.4 ps). This is a risk of the model,
+  three SRAMs on each level of the frozen RTL: ``frames.high_ram.macro`` and descriptor banks 5 and
+  7 by up to 45.3 ps on the first stepping and 45.5 ps on the second, and ``frames.high_ram.macro``
+  and descriptor banks 6 and 7 by up to 76.0 ps on the compact (run r37; release 1.1's r28: eight
+  SRAMs, up to 63.6 ps). This is a risk of the model,
   and a real SRAM view must be timed before those paths are taken as met.
 - The Liberty views carry no derate, because ``write_timing_model`` sets the constraints' derates
   aside, and each output has only its late clock-to-output arc, which the timer takes for hold as
   well. Without correction a top sees up to 36.0 ps more setup slack and 56.5 ps more hold slack at
   the ports than the routed block. The integration notes give the correction per port group that
   a top must apply, and ``make top-timing`` holds the corrected top to the block, but the
-  corrections are fixed figures from two databases (runs r24 and r25) with 3 ps added, and a
-  database with more optimism fails the check until they are set again. The views themselves are
+  steppings' corrections are fixed figures from four databases (runs r24, r25, r35 and r37's
+  second stepping before its load split) with 3 ps added, and a database with more optimism fails
+  the check until they are set again. The second stepping after its load split was timed with
+  them (all 40 groups pass, run r37) but not measured again without them. The views themselves are
   not corrected.
 - The idle-power check takes the SRAMs' read data at zero activity, and its check that the SPEF is
   newer than the database compares file dates only.

@@ -1050,8 +1050,7 @@ stepping's, and its limits are the second stepping's (10 ps of hold
 uncertainty and 75 ps of data transition). It has no ECO. Its views,
 netlist, GDS and SPEF belong to its own database, and ``make views`` writes
 them to ``build/views/cygnus_ser_compact``. The first stepping's column is
-run r35's (RTL cab746f); the compact's is run r30's, on release 1.1's RTL,
-until its layout of RTL cab746f is signed off.
+run r35's and the compact's is release run r38's, both of RTL cab746f.
 
 .. list-table::
    :header-rows: 1
@@ -1073,10 +1072,10 @@ until its layout of RTL cab746f is signed off.
      - 672, x from 10.1 to 129.7 um
    * - West pins (M4, ``job_*``, ``cpl_*``)
      - 260, y from 97.4 to 122.2 um
-     - 260, y from 47.6 to 123.2 um
+     - 260, y from 47.6 to 121.7 um
    * - South pins (M5)
      - 107, x from 116.3 to 138.3 um
-     - 107, x from 100.7 to 122.7 um
+     - 107, x from 100.7 to 122.8 um
    * - Feed points
      - ``signoff/cygnus_ser.sources.toml``
      - ``signoff/cygnus_ser_compact.sources.toml``, 440 VDD and 330 VSS
@@ -1093,10 +1092,10 @@ compact's view corrections on its own database, by the method of View
 corrections, and writes the corrections to
 ``build/top/cygnus_ser_compact_SS_corrections.tcl`` and
 ``_FF_corrections.tcl``, because the fixed corrections above hold for the
-two steppings only. The figures below come from run r30, the compact's signed-off database
-(run record r30); the release run of release 1.2 is to repeat them.
+two steppings only. The figures below come from release run r38, the
+compact's signed-off database of RTL cab746f (run record r38).
 
-.. list-table:: Compact derivative, mean register arrival (run r30)
+.. list-table:: Compact derivative, mean register arrival (run r38)
    :header-rows: 1
 
    * - Clock
@@ -1106,39 +1105,39 @@ two steppings only. The figures below come from run r30, the compact's signed-of
      - FF
    * - ``core_clk``
      - from the pin, as ``make top-timing``
-     - 337.8 ps
+     - 333.2 ps
      - not measured
-     - 219.9 ps
+     - 217.5 ps
    * - ``core_clk``
      - port registers with the BUFx2, as ``signoff`` clocks
-     - 347.7 ps
-     - 267.0 ps
-     - 224.3 ps
+     - 340.7 ps
+     - 262.5 ps
+     - 220.9 ps
    * - ``core_clk``
      - late and derated, as ``make figures``
-     - 373.0 ps
+     - 365.8 ps
      - not measured
-     - 239.7 ps
+     - 236.1 ps
    * - ``cfg_clk``
      - from the pin, as ``make top-timing``
-     - 82.3 ps
+     - 80.8 ps
      - not measured
-     - 56.2 ps
+     - 54.3 ps
    * - ``cfg_clk``
      - port registers with the BUFx2, as ``signoff`` clocks
-     - 92.1 ps
-     - 71.2 ps
-     - 60.6 ps
+     - 88.6 ps
+     - 68.4 ps
+     - 57.9 ps
    * - ``cfg_clk``
      - late and derated, as ``make figures``
-     - 100.2 ps
+     - 96.4 ps
      - not measured
-     - 65.6 ps
+     - 62.6 ps
 
 The compact's view corrections in ps, as ``make top-timing`` measured them
-on r30's database, by which a top tightens each group's budget:
+on r38's database, by which a top tightens each group's budget:
 
-.. list-table:: Compact derivative, view corrections (run r30)
+.. list-table:: Compact derivative, view corrections (run r38)
    :header-rows: 1
 
    * - Group
@@ -1149,64 +1148,68 @@ on r30's database, by which a top tightens each group's budget:
      - FF hold
    * - ``m_axi``
      - in
-     - 34
+     - 28
      - 27
-     - 19
+     - 18
      - 18
    * - ``m_axi``
      - out
      - 26
-     - 53
+     - 55
      - 18
-     - 31
+     - 32
    * - ``job_cpl``
      - in
-     - 16
-     - 24
-     - 11
-     - 18
+     - 21
+     - 26
+     - 14
+     - 17
    * - ``job_cpl``
      - out
      - 35
-     - 53
+     - 54
      - 22
      - 31
    * - ``reg``
      - in
-     - 29
-     - 12
-     - 18
-     - 9
+     - 30
+     - 10
+     - 19
+     - 8
    * - ``reg``
      - out
      - 10
      - 33
-     - 8
-     - 19
-   * - ``scan``
-     - in
-     - 27
-     - 24
-     - 19
+     - 7
      - 18
    * - ``scan``
+     - in
+     - 32
+     - 23
+     - 21
+     - 16
+   * - ``scan``
      - out
      - 35
-     - 53
-     - 22
-     - 31
+     - 54
+     - 23
+     - 30
    * - ``scan_cfg``
      - in
      - 13
      - 13
-     - 9
+     - 8
      - 9
    * - ``scan_cfg``
      - out
-     - 10
-     - 35
-     - 7
-     - 19
+     - 8
+     - 31
+     - 6
+     - 17
 
 With them every group of the compact meets at the top, 3.0 to 3.9 ps below
-the routed block's slack (``make top-timing``, run r30).
+the routed block's slack; the least is ``scan_out`` setup at SS, 6.7 ps at the
+top against 10.2 ps in the block (``make top-timing``, release run r38). The
+compact's port margin stage keeps every port group at 10 ps or more of setup
+at SS in the block, counted from the mean register arrival, so that the 3 ps
+allowance of its corrections leaves the top positive.

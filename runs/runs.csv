@@ -49,3 +49,4 @@ r34,"cab746f (function in the working copy; release run from a clean clone: make
 r35,"5d6f359 and 80c24a7, rounds at ecc6551 and 91026da (r34 clone: make gds, make level-signoff SIGNOFF_ARGS=""--release --record"", make level-checks eco-signoff)",4,sign-off,84672,7.8,0.0,4.0,0,0,11710,"first stepping of cab746f with branch-point buffers, tree wire repeaters, clock pins measured against 57 ps and routed rounds: placements equal r34; clock repair setup +7.3 hold +5.1; global route +0.5/+13.2 no overflow, 6 clock pins over 57 ps; detailed route 620301 um 0 violations; route repair +12.9/+7.1, 18 data pins over 100 ps, 5 clock pins over 57 ps; round 1 split 5 clock loads and 1 data load and buffered 3 port nets, 0 clock pins left; round 2 left 3 data pins behind an over-limit driver and routed no nets; rounds mended and run again from round 1; second run of the rounds: round 1 split 8 loads (5 clock) and buffered 3 port nets, rounds 2 and 3 found nothing (+7.8/+4.0); signoff --record then SIGNOFF PASS with --release (29 passed): setup +7.8 ps SS, hold +4.0 ps FF +30.4 SS, data slew 97.9 ps, clock slew 41.0 ps TT, port skew 46.6 ps, IR 0.91/1.10%, wire 620200 um; four-state, scan shift, figures (SLVT 6.80%, hold buffers 2.76%) and idle power 9.4% pass; next session on the same build: views, margins (0 SRAM slacks at or below zero nominal and lead chains; 3 with SRAM models scaled, -45.3 ps at worst), clock budget 17.3 ps (20 allowed) pass; top-timing failed 4 groups with release 1.1 view corrections and passed with corrections raised to r35's measurement; second stepping: round 1 145 pins over 75 ps, 10 router markers left; round 2 61 pins, routed clean; round 3 22 pins, running when recorded; route clean-up stage added"
 r36,"583fc7e to route repair, rounds to GDS at 8cfbc28 (own clone sharing the heavy lock: make compact; then make LEVEL=cygnus_ser_compact level-signoff SIGNOFF_ARGS=--record)",4,GDS,,11.2,0.0,1.9,0,0,,"compact of cab746f with 16 rows under the read pins kept out of global placement; trials at global route +1.2 and -1.9 ps setup (r34 -367.4); floorplan to detailed placement from the trial by make; clock repair +11.2/+4.6, 11 clock pins over 57 ps by estimate; global route -16.8 ps (one job-unit carry chain) hold +8.8 ps no overflow, 27 clock pins over 57 ps by estimate; detailed route 589404 um 0 violations; route repair -17.1/+2.5, 3 data pins over 75 ps, 12 clock pins over 57 ps; rounds resumed in a new clone at 8cfbc28: round 1 split 12 clock loads, setup +11.6 hold +2.0, routed in 3 attempts (DRT-1231 twice); round 2 split 9 clock loads and added 12 hold buffers, +10.5/+2.0, 1 attempt; round 3 nothing left (+11.2/+1.9); fill and GDS built; record sign-off waiting for the heavy lock when recorded"
 r37,"ff4a660 (make signoff SIGNOFF_ARGS=--release); a05b8bf and 3c9d44b (make eco, then make eco-signoff SIGNOFF_ARGS=--release and make -k views top-timing margins clock-budget)",4,sign-off,84768,10.5,0.0,3.0,0,0,11722,"second stepping of cab746f and the release run of the three levels: round 3 split 2 loads, routed in 2 attempts (DRT-1231); eco-signoff --record failed data transition only (11 pins over 75 ps, 79.8 ps, 8 on net24759 whose 15 far loads no round split); load split by extraction added; first form (series BUFx4f) routed clean but release run gave eco SIGNOFF FAIL setup -24.7 ps (3 endpoints) and record; release run: cygnus_ser SIGNOFF PASS (29) setup +7.8 hold +4.0/+30.4 slew 97.9 clock 41.0 skew 46.6 IR 1.10%; compact SIGNOFF PASS (29) setup +11.2 hold +1.9/+29.3 slew 74.2 clock 29.5 skew 39.4 IR 1.44% 90793 cells 116.8 mW; level checks pass; top-timing failed compact scan_out setup SS -0.6 ps at the top (+2.6 block); margins and clock budget pass; load split now clones the buffer driver (guard 19.7 -> 20.6 ps, series -9.5 ps failed the guard), 7 nets routed in 2 attempts, 0 markers; eco SIGNOFF PASS --release (30) setup +10.5 hold +3.0/+28.1 slew 74.99 clock 39.9 skew 46.7 IR 1.10% 84768 cells, 96 added 2 moved; its 40 top-timing groups pass"
+r38,"a9520bc (r37 clone: make compact, then make signoff SIGNOFF_ARGS=--release)",4,release,90793,11.2,0.0,1.9,0,0,12165,"compact port margin stage after its rounds (port paths timed from the mean register arrival as make top-timing times the block): 10 LVT buffers of scan_out[2] to SLVT, 2.6 -> 10.2 ps, hold unchanged; trial with 400 ps margin failed as meant; release run 79 min rc 0: cygnus_ser SIGNOFF PASS (29), cygnus_ser_compact SIGNOFF PASS (29) setup +11.2 hold +1.9/+29.3 slew 74.2 clock 29.5 skew 39.4 IR 1.44% SLVT 6.25%, cygnus_ser_eco SIGNOFF PASS (30); level checks, views, top-timing (compact scan_out 6.7 ps top, 10.2 block), margins (no nominal or lead-chain slack at or below zero) and clock budget (17.3/17.3/15.7 ps) pass"
