@@ -93,7 +93,7 @@ The project needs the installed tools of this machine: `signoff` (the machine's 
 which is the project's sign-off), Verilator, Icarus Verilog, Yosys with `read_slang`, OpenROAD,
 OpenROAD-flow-scripts (`$FLOW_HOME`) with its ASAP7 platform, KLayout with its Python module, and
 Python 3 with `pytest` and `protobuf` (CI installs the last two). The test command, which CI runs,
-is `make ci`, which CI runs with `-j2` (about 20 minutes): the model's tests, `signoff run --only
+is `make ci`, which CI runs with `-j2` (20 to 35 minutes; 34 minutes beside release run r38): the model's tests, `signoff run --only
 lock,design,bench,coverage,mutants`, the four-state simulation, the flow of the first stepping and
 of the compact through global placement with the floorplan check and `signoff run --early`, and the
 ECO's route retry test.
